@@ -31,7 +31,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
        cluster hangs.
      - Serious
      - Turn rule of R2, and the compiler rule that both halves of one packet
-       never meet at one output (interface specification, section 6).
+       never meet at one output (interface specification, section 11).
      - Murphi link model; ``cluster:test=r1`` (legal cross-row tree at full
        rate).
    * - R2

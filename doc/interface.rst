@@ -229,6 +229,15 @@ The following outcomes are defined where requests meet in the router.
        loser waits. Neither holds any output meanwhile.
    * - Two heads with disjoint masks
      - Both may be granted in the same cycle.
+   * - A head that waits for a credit
+     - The priority stays on its input until it is granted, and heads of lower
+       rank are not granted any output of its mask meanwhile. No input is
+       starved.
+   * - A body or tail flit with no worm in progress
+     - Discarded, with its credit returned. No error bit is set.
+   * - A head that arrives on the pins in its predecessor tail's ST cycle
+     - This happens only after a gap upstream. One idle output cycle follows,
+       once.
    * - A ``ROUTE`` write while its stream is in flight
      - Heads that arrive after the write cycle use the new entry. A worm in
        flight keeps its mask. The compiler changes an entry only while its
@@ -374,8 +383,9 @@ the same cycle are served ring first.
 ================
 
 The tile registers are reached from the ring at the offsets below and from the
-core at 0x2000_0000 plus the offset. Any other offset is answered with ring
-status 2 and is a fault for the core.
+core at 0x2000_0000 plus the offset. From the ring, any other offset or a
+misaligned address is answered with status 2. From the core, an unlisted
+offset is a fault.
 
 .. list-table:: Tile registers
    :header-rows: 1
@@ -388,7 +398,8 @@ status 2 and is a fault for the core.
    * - 0x000
      - ``CTRL``
      - RW
-     - [0] run
+     - [0] run. Every write stops the core for one cycle, so writing 1 restarts
+       it at address 0.
    * - 0x004
      - ``STATUS``
      - R, W1C [5:2]

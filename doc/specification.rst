@@ -1,0 +1,830 @@
+.. ============================================================================
+.. specification.rst : design specification of the tile cluster
+.. ============================================================================
+
+==============================
+Diopside-TILE specification
+==============================
+
+1 Design
+========
+
+Diopside-TILE is one cluster of a neural inference chip. It contains eight
+identical tiles in two rows of four and a cluster top, built in ASAP7 for a
+main clock of 850 MHz. A tile holds an RV32E core, an INT8 multiply-accumulate
+unit (MAC), a buffer manager, a multicast wormhole router and a node of the
+register ring, with five SRAM macros. The top holds a 64-bit AXI4-Stream
+ingress on the west edge, the matching egress on the east edge, the ring master,
+the barrier unit and the reset logic. The tile is a hardened partition that is
+placed eight times, and the cluster top is the second level.
+
+Tensors flow from west to east. The ingress splits each 64-bit beat into two
+flits, the low half for row 0 and the high half for row 1. The flits pass east
+through the routers of their row, and the egress joins the flits that leave
+column 3 of both rows into beats again. On the way, a routing table in each
+router sends a stream to any set of its outputs, so that one packet can feed
+the local buffers of several tiles and continue east at the same time.
+
+The chip's compiler maps each network as a synchronous dataflow pipeline onto
+the tiles. It builds the routing tables that form the multicast trees, the
+stream-to-buffer maps, the circular buffers in the banks, the core programs
+and the MAC bursts, and loads them through the register ring. The hardware
+relies on the compiler rules listed in the Diopside-TILE interface, section 11.
+Ports, flits, registers and ring frames are given in that document and are
+not repeated here.
+
+The names below are fixed, because the sign-off limits use them.
+
+===================================  =============================================================
+Item                                 Name
+===================================  =============================================================
+Levels                               ``tile``, ``cluster``, ``cluster_eco`` (ECO revision)
+RTL top modules                      ``tile``, ``cluster``
+Clocks                               ``clk`` (1.176 ns), ``ring_clk`` (10 ns)
+Resets, active low                   ``rst_n`` (``clk``), ``ring_rst_n`` (``ring_clk``)
+Modes                                ``func``, ``shift``
+SRAM macros                          ``fakeram_256x64`` (4 per tile), ``fakeram7_256x32`` (1)
+Bench figures                        ``tile_latency_cycles``, ``mac_busy_pct``,
+                                     ``ingress_beats_pct``, ``egress_beats_pct``
+===================================  =============================================================
+
+The main figures of the cluster follow. They are plan figures, and section 9.2
+lists those that will be measured. Trial synthesis and placement will correct
+the cell counts.
+
+===================================  ==================  =====================================
+Figure                               Value               Basis
+===================================  ==================  =====================================
+Main clock                           850 MHz, 1,176 ps   specification
+Cells, tile as placed                24,000              plan, 8 in the cluster
+Cells, cluster top                   12,000              plan
+Cells, cluster                       204,000             8 x 24,000 + 12,000
+SRAM macros                          40                  5 per tile
+MAC lanes per tile                   8 (4 to 8)          ``LANES``, set after trial synthesis
+MAC rate per tile, 8 lanes           6.8 GMAC/s          8 per cycle at 850 MHz
+Stream rate, each direction          54.4 Gb/s           one 64-bit beat per cycle
+Tile latency, west in to east out    3 cycles            head flit, no contention, limit 5
+===================================  ==================  =====================================
+
+2 Clocking and reset
+====================
+
+2.1 Clocks and modes
+--------------------
+
+The cluster has two clock inputs, and neither is divided or generated inside
+it. Each port is timed against the clock that it is listed with in the
+Diopside-TILE interface, sections 2 and 10.1.
+
+============  ========  =========  =========================================
+Clock         ``func``  ``shift``  Use
+============  ========  =========  =========================================
+``clk``       1.176 ns  10 ns      links, units, ingress, egress, barrier
+``ring_clk``  10 ns     10 ns      ring side of the ring nodes, ring master
+============  ========  =========  =========================================
+
+``ring_clk`` is asynchronous to ``clk``. In ``func`` the scan enable is held
+at 0. In ``shift`` both clocks run at 10 ns and ``scan_en`` is a timed input,
+so that the shift paths and the change between the modes are timed and get
+hold repair (section 7).
+
+2.2 Reset distribution
+----------------------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are asynchronous at the cluster pins. In ``cluster_reset`` each
+passes one two-flop synchronizer and a root register, and then one leaf
+register for each tile and for each block of the top. The leaves sit at equal
+depth and are placed beside their destinations. All tiles and the top leave
+reset in the same cycle, and the tile reset ports are synchronous. The flops
+behind them use synchronous resets. The clocks must run while a
+reset is asserted.
+
+Assertion and release both reach the logic four cycles after the pin, give or
+take one cycle of synchronizer sampling. A reset pulse must last at least three
+cycles of its clock, which gives the synchronizer at least two clean
+sampling edges inside the pulse. Because all link partners in the cluster are
+reset through the same leaf depth, no flit is half sent across a link at
+reset.
+
+2.3 Reset of the clk domain alone
+---------------------------------
+
+In a tile, a ``rst_n`` reset returns the router, buffer manager, MAC, core and
+tile registers to their reset values. The FIFOs empty, the link outputs drop
+valid and credit, and the credit counters return to 6. The configuration held
+in ``clk``-domain registers (``ROUTE``, ``OUT_EN``, ``STREAM_MAP``, buffers,
+MAC settings) is lost and must be loaded again through the ring, and the core
+stays stopped until ``CTRL.run`` is written. The SRAM contents are kept. The
+ring side of the node keeps forwarding frames, and it answers with status 1
+both the requests for its tile and an access that the reset caught.
+
+In the cluster, the same reset also clears the ingress and egress FIFOs, the
+barrier and the cluster registers (``BAR_MASK`` and the pair error). The first
+beat that the ingress accepts afterwards starts a packet. The ring master and
+the ring keep running, and a request for the cluster registers is answered
+with status 1 while the reset lasts.
+
+2.4 Reset of the ring_clk domain alone
+--------------------------------------
+
+In a tile, a ``ring_rst_n`` reset returns the ring side of the node to idle.
+It forwards nothing and ignores ring input while the reset lasts, and a frame
+in flight is lost. An access that the ``clk`` side has already taken is
+completed and no response is sent. No ``clk``-domain register changes, so
+traffic, the core and the MAC go on undisturbed.
+
+In the cluster, the ring master drops ``ring_cmd_ready`` and forgets the
+outstanding transaction, which the host must issue again after the reset. The
+barrier mask lives in the ``clk`` domain and is not affected.
+
+2.5 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset. The table
+below gives how each group refuses, and when it first accepts again.
+
+=========================  ========================  =========================================
+Port group                 While in reset            First transfer accepted
+=========================  ========================  =========================================
+Link flit inputs           ignored, credit out 0     first cycle after ``rst_n`` is high
+Link credit inputs         ignored, counters at 6    first cycle after ``rst_n`` is high
+``bar_release``            ignored                   first cycle after ``rst_n`` is high
+``s_axis_*``               ``s_axis_tready`` 0       when the registered ready rises
+``m_axis_*``               ``m_axis_tvalid`` 0       first paired beat
+Tile ring input            bytes ignored             first cycle after ``ring_rst_n`` is high
+``ring_cmd_*``             ``ring_cmd_ready`` 0      when the registered ready rises
+Ring request to a tile     answered with status 1    once the ring side sees ``rst_n`` high
+=========================  ========================  =========================================
+
+Each reset is tested alone, in the middle of traffic, and with an access
+offered in the first cycle after the reset ends (section 9).
+
+2.6 Handshake of the ring node
+------------------------------
+
+A ring access crosses from ``ring_clk`` to ``clk`` with held data and a toggle
+handshake. The rules that keep it correct across a reset of one side are the
+following.
+
+* The ``clk`` side's acknowledge register has no reset. While ``rst_n`` is
+  low it follows the synchronized request, and a change seen during the reset
+  sets the response status to 1.
+* The ring side keeps a copy of ``rst_n`` synchronized to ``ring_clk``. A
+  request frame that arrives while it shows the reset is answered at once with
+  status 1, and no toggle is sent.
+* During a ring reset the ring side starts nothing. The ``clk`` side, which
+  sees the ring reset through a synchronizer, finishes an access that it
+  has already taken and acknowledges any other toggle without performing it.
+* After either reset, the ring side starts a new access only when the
+  synchronized acknowledge equals its request.
+
+An access is replayed when the two toggles differ after a reset although the
+access was already done, and invented when they differ although nobody issued
+one. Neither toggle register is cleared by the reset of its domain alone.
+Only the ring side issues a toggle, and only while both domains run. In either
+reset the acknowledge catches up with the request, with or without the access
+as stated above, and a new access waits until the two are equal. A ``rst_n``
+pulse of any length therefore neither replays nor invents an access, and a
+ring reset never makes the ``clk`` side perform an access twice.
+
+3 Tile
+======
+
+3.1 Units
+---------
+
+The tile contains the units below. The cell counts are plan figures, and
+synthesis aims at their sum of 21,500 (section 6.6).
+
+====================  ==================  ===========================================  ======
+Unit                  Module              Function                                     Cells
+====================  ==================  ===========================================  ======
+Core                  ``tile_core``       RV32E pipeline, code in the 256x32 SRAM      6,000
+MAC                   ``tile_mac``        ``LANES`` INT8 lanes, 32-bit accumulators    7,000
+Buffer manager        ``tile_bufmgr``     eight circular buffers, flit packing         2,200
+Router                ``tile_router``     multicast wormhole router, routing table     5,000
+Ring node             ``tile_ring_node``  ring stage, crossing, tile registers         1,300
+====================  ==================  ===========================================  ======
+
+The banks (``tile_bank``) hold the four 256x64 macros with one arbiter each,
+and ``tile_regs`` decodes register accesses from the ring and the core. SRAMs
+are instantiated through the wrappers ``sram_256x64`` and ``sram_256x32``, and
+synchronizers through ``sync_2ff``.
+
+3.2 Router pipeline
+-------------------
+
+The router has the inputs W, N, S and L and the outputs E, N, S, L and V. Each
+input has a six-entry FIFO. The input FIFOs, the table, the allocator, the
+credit counters and the crossbar form one router block in the east strip of
+the tile. A head flit moves through the router as follows.
+
+=========  =====  ====================================================================
+Cycle      Stage  Work
+=========  =====  ====================================================================
+0          link   flit on the input pins, route looked up, written into the FIFO
+1          SA     head at the FIFO head requests every output of its mask
+2          ST     crossbar into the output register at the tile edge
+3          link   flit on the output pins
+=========  =====  ====================================================================
+
+A head flit therefore takes 3 cycles from ``w_in`` to ``e_out`` in an empty
+router. A body flit of a worm that already holds its outputs skips SA and
+passes from the FIFO head to the output register in one cycle and takes 2.
+The specification allows 5 cycles, and the remaining two are held in reserve
+for the flit bus between the macros.
+
+A head is granted only when all outputs of its mask are free and hold a
+credit. Each output keeps a registered flag that says whether a credit will be
+available in the next cycle. The AND over the mask then uses register outputs
+only, and the grant settles in one cycle. Returned credits are registered at
+the edge where they enter. One rotating priority over the four inputs serves
+all outputs, and each flit of a multicast worm leaves on all its branches in
+the same cycle. The entry behind a tail requests in the tail's ST cycle, and
+outputs held by that worm count as free, so back-to-back worms leave no idle
+output cycle.
+
+The credit loop of a link is five cycles long.
+
+=========  ===============================================================
+Cycle      Event
+=========  ===============================================================
+0          sender grants the flit, spends the credit, loads its output register
+1          flit on the link, written into the receiver's FIFO
+2          flit leaves the receiver's FIFO, credit pulse registered
+3          credit pulse on the link
+4          sender's edge register takes the credit, flag updated
+5          the same credit can be spent again
+=========  ===============================================================
+
+Five entries are the least that sustain one flit per cycle, and the sixth is
+a spare. A register added on the loop must add an entry, and the egress row
+FIFOs and the ingress credit counters use the same depth of six.
+
+3.3 The V output
+----------------
+
+Output L delivers flits that arrived on W or L to the buffer manager, and
+output V delivers flits that arrived on N or S. Flits from N or S go to the
+local side only. A vertical hop then ends its branch, and the channel graph has
+no cycle. If they shared output L, two multicast worms that cross between the
+rows could each hold L in one row and wait for L in the other. Because a worm
+moves in lockstep on all its branches, neither could release its L
+(Diopside-TILE design review, section 2, case S1). V has a receive FIFO and
+packing register of its own in the buffer manager, and a vertical arrival
+does not wait for an output that a W or L worm holds.
+
+3.4 MAC
+-------
+
+The MAC reads one 64-bit vector from bank A (activations) and one from bank W
+(weights) in each cycle of a burst. It follows the two-bank operand scheme of
+the KiloCore processors, in which two data memory banks supply the two source
+operands of an instruction in one cycle (KiloCore: A 32 nm 1000-Processor
+Array, slide "Processor Data Memory", and the paper "A 5.8 pJ/Op 115 Billion
+Ops/sec, to 1.78 Trillion Ops/sec 32nm 1000-Processor Array", section
+"KiloCore Architecture" and Fig. 2). Here the roles of the two banks are fixed,
+so the compiler places activations and weights without read conflicts and
+needs no dual write.
+
+The burst pipeline has four stages.
+
+=======  ================================================================
+Stage    Work
+=======  ================================================================
+RD       address into the macros, SRAM access
+OP       bank select (word address bit 8) into the operand register
+MUL      signed 8x8 products into the product register
+ACC      32-bit accumulate, wrapping
+=======  ================================================================
+
+The SRAM access of 218 ps and the bank select end in the OP register, and no
+arithmetic follows the SRAM in the same cycle. With the 10% SRAM derate the
+access is about 240 ps, which leaves about 900 ps of the 1,141 ps cycle for
+the bank select and the wire to the operand registers beside the bank pins.
+Both figures rest on the typical-only SRAM model and are estimates.
+
+``LANES`` is planned at 8 and may be set from 4 to 8 once trial synthesis has
+given the area. With eight lanes, lane i takes byte i of each vector pair.
+With fewer lanes, an operand buffer of ``LANES`` + 7 bytes between OP and MUL
+hands each lane one byte per cycle. A vector reaches the buffer three cycles
+after the decision to read it. Reads are therefore issued from a copy of the
+buffer level kept three cycles ahead, and the lanes do not stall during a
+burst.
+
+After the last accumulate, the result register is filled one lane per cycle
+(saturated, shifted by ``MAC_SHIFT``) and, when enabled, written as one word.
+``MAC_CYCLES`` counts the burst from the first products entering MUL to the
+last, and ``mac_busy_pct`` is 100 times ceil(8 ``MAC_LEN`` / ``LANES``) over
+``MAC_CYCLES``. A burst with ``MAC_LEN`` 0 reads nothing, counts 0 cycles and
+still writes its result.
+
+The local port delivers 32 bits per cycle while eight lanes consume 128. A
+burst therefore runs on data already in the banks. The sustained MAC rate depends on the
+data reuse that the compiler arranges, and ``mac_busy_pct`` is defined over a
+burst.
+
+3.5 Bank arbitration
+--------------------
+
+Each bank is 512 words in two macros. Each macro has an arbiter with the
+ranks of the Diopside-TILE interface, section 6.2. The macros have no write
+mask, and a write narrower than 64 bits is a read-modify-write of three cycles
+(read, merge register, write) that holds its macro throughout. All ring and
+core writes are done this way, even with all byte enables set. The buffer
+manager and the MAC result write 64 bits at once.
+
+A MAC burst reserves the macros that its ranges and its result word touch.
+The reservation rises one cycle before the first read, so that a
+read-modify-write already running writes back first, and a read-modify-write
+starts only in a cycle in which no higher requester asks for its macro.
+
+3.6 Buffer manager
+------------------
+
+The buffer manager keeps base, size, read and write pointers and a count for
+eight circular buffers in the banks. It has two receive engines, one on router
+output L and one on V, each with a six-entry FIFO and a packing register that
+joins two flits into a 64-bit word. A receive engine whose buffer is full
+stops popping its FIFO and holds at most one and a half words unwritten, so
+its credits stop and the router output backs up. The send engine reads words
+from a buffer and sends them as a packet to the router's L input, with one
+idle cycle after the head while the first word is read. The buffer manager
+makes at most one bank access per cycle, in round robin between the two
+receive engines and the send engine.
+
+3.7 Core
+--------
+
+The core is an in-order RV32E pipeline of five stages (fetch, decode, execute,
+memory, write-back) with forwarding, without the M extension and without
+CSRs. It fetches from the 256x32 instruction SRAM. A ring access to the
+instruction memory takes the SRAM for one cycle and stalls the fetch. Loads and
+stores to the banks go through the bank port of ``tile_bank`` and wait while
+their macro is reserved or busy. Register accesses go through ``tile_regs``,
+which serves the ring first when both ask in one cycle.
+
+3.8 Ring node and clock-domain crossing
+---------------------------------------
+
+The ring node is one byte-wide register stage of the ring on ``ring_clk``. A
+frame whose hop count reaches zero at the node is executed there, and the tile
+needs no identity straps. The ring side holds the address, data and direction
+of the access stable in registers, loaded one ``ring_clk`` cycle before it
+toggles its request. The ``clk`` side sees the request through a two-flop
+synchronizer, performs the access, holds the read data and status, and
+toggles its acknowledge. The ring side sees the acknowledge through a two-flop
+synchronizer and sends the response frame. The two reset states cross in the
+same way. Only the toggles and the reset states are synchronized, and the held
+data is sampled only after its toggle has passed the synchronizer. It is then
+stable for at least two cycles of the receiving clock.
+
+The data paths between the domains are bounded to one ``clk`` period with the
+clock latencies ignored, and hold is not timed between the asynchronous
+clocks. The bound keeps the skew between the held bits well under the two
+synchronizer cycles. The synchronizer flops are plain flops outside the scan
+chains (section 7).
+
+4 Cluster top
+=============
+
+4.1 Units
+---------
+
+The cluster top contains the units below, planned at 12,000 cells together.
+
+===========================  ==============================================================
+Module                       Function
+===========================  ==============================================================
+``cluster_ingress``          input registers, 16-beat FIFO, split into two head or data flits
+``cluster_egress``           two six-entry row FIFOs, pairing, 16-beat FIFO, output registers
+``cluster_ring_master``      host byte port, one transaction outstanding
+``cluster_barrier``          participation mask, arrivals of eight tiles, release pulse
+``cluster_regs``             cluster registers on the ring, ``clk`` domain
+``cluster_reset``            reset synchronizers and equal-depth distribution
+===========================  ==============================================================
+
+4.2 Ingress and egress
+----------------------
+
+The ingress registers ``s_axis_*`` at the pins, and a beat leaves its FIFO as
+one flit for (0,0) and one for (1,0) only when both rows hold a credit. The
+egress pairs the flits that leave (0,3) and (1,3) into beats, with the pairing
+and drain rules of the Diopside-TILE interface, section 10.3, and drives
+registered ``m_axis_*`` outputs. Both FIFOs hold 16 beats, which absorb the
+stalls of the stream partners.
+
+4.3 Throughput
+--------------
+
+A 64-bit beat is two 32-bit flit payloads, and a row link carries one flit per
+cycle. One beat per cycle therefore fills both row links in all cycles, and
+the stream rate of 54.4 Gb/s in each direction is the rate of the two rows
+together. The rate holds only if no stage between the pins loses a cycle. The
+credit loop of five cycles is covered by six entries at each receiver, the
+entry behind a tail requests in the tail's ST cycle, and the egress forms one
+pair per cycle. The cluster testbench measures ``ingress_beats_pct`` and
+``egress_beats_pct`` over back-to-back packets, and both must be 100 while
+``m_axis_tready`` stays high.
+
+4.4 Ring master and barrier
+---------------------------
+
+The ring runs from the master through (0,0) to (0,3), then (1,0) to (1,3), and
+back to the master, which keeps one transaction outstanding. The cluster
+registers are reached with hop count 8 through the same handshake and status
+rules as a tile's. ``BAR_MASK`` is a ``clk``-domain register, so a ring reset
+alone leaves a barrier in progress intact. The barrier's release rule is given
+in the Diopside-TILE interface, section 10.4.
+
+5 Floorplan
+===========
+
+5.1 Tile outline
+----------------
+
+The tile outline is derived from the area of its cells and macros at 54%
+utilization, counting cells and macros over the core area, with the long axis
+east-west at about 1.4:1. The trial starting point is 131 x 94 um.
+
+=====================================  ==========  ==========================================
+Item                                   Area um2    Basis
+=====================================  ==========  ==========================================
+Standard cells, as placed              3,360       24,000 cells at 0.14 um2 after scan and repair
+Four 256x64 macros                     2,809       16.72 x 42.0 um each
+One 256x32 macro                       351         8.36 x 42.0 um
+Total                                  6,520
+Core at 54%                            12,070      130 x 93 um at 1.4:1
+=====================================  ==========  ==========================================
+
+A die of 131 x 94 um leaves a core of 128.8 x 91.8 um inside a 1.08 um
+margin, on which the same area is at 55%. Because the average cell area is a
+plan figure, the outline is recomputed from trial synthesis before the
+floorplan is frozen.
+
+5.2 Tile regions
+----------------
+
+The units are placed in the order of the data flow, from west to east.
+
+====================  =====================================================================
+Region                Content
+====================  =====================================================================
+West strip            west credit register, ring node, core, 256x32 SRAM (south-west, MY)
+Bank A column         A0 over A1, MY (pins east), gap between them for the flit bus
+Centre                MAC lanes, operand registers beside the bank pins
+Bank W column         W0 over W1, R0 (pins west), with the same gap
+East strip            router block, buffer manager, east output registers
+====================  =====================================================================
+
+The column widths are set in proportion to the cell area of the units in
+them. Each macro sits against the core's north or south edge, and the gap of
+about 7.8 um between the two macros of a column gives about 160 M4 tracks for
+the west-east flit bus and the ring. M5 and M6 also cross the macros, which
+block M1 to M4 only.
+
+The macros have their M4 pins on one vertical edge and are placed R0 or MY
+only, which keeps the pins on a vertical edge facing the centre. Each macro has
+a hard halo of 2.16 um. A lane of 4.32 um beside its pin edge is held at 50%
+placement density for the hold buffers, about five for each macro input. That
+count rests on the typical-only SRAM model and is an estimate.
+
+5.3 Tile pins
+-------------
+
+Each link has an edge of its own. The west link and the ring input sit on the west
+edge just above the middle, and the east link and the ring output face them on
+the east edge at the same heights, so neighbouring tiles meet straight across
+a vertical channel. The north and south links sit over the east strip at the
+same x, beside the router block, and meet across the horizontal channel with
+the tile placed R0 in both rows. ``clk`` is at the middle of the west edge,
+with ``ring_clk``, the resets, the barrier and the scan inputs below it. The
+scan outputs sit on the east edge below the middle. West and east pins are on
+M4 and north and south pins on M5.
+
+The west edge holds 62 pins at a pitch of 0.192 um, about 12 um of its 94 um.
+The north and south edges hold 72 pins each at 0.096 um, about 7 um, which
+must fit over the east strip. Signal routing in the tile uses M2 to M6.
+
+5.4 Tile grid
+-------------
+
+The tile grid has M1 and M2 rails with M5 and M6 straps at a pitch of 5.4 um.
+The macros' M4 supply bars are reached by separate M5 straps at 2.7 um.
+The M6 straps are the tile's supply pins.
+
+5.5 Cluster
+-----------
+
+The cluster places the tiles in two rows of four with 12 um channels between
+them. A west strip of about 24 um holds the ingress, the ring master, the
+barrier and the reset logic beside the ``s_axis_*`` pins at the middle of the
+west edge. An east strip of the same width holds the egress. Its row FIFOs sit
+between the two rows' east links, and its output registers between the middle
+and the north third of the east edge (section 8). The die size follows.
+
+=====================  ==========  =====================================================
+Axis                   um          Sum
+=====================  ==========  =====================================================
+East-west              608         24 + 4 x 131 + 3 x 12 + 24
+North-south            212         2 x 94 + 12, with a 6 um margin at both edges
+=====================  ==========  =====================================================
+
+East-west links face each other across the vertical channels at the same
+height, and north-south links across the horizontal channel at the same x.
+The ring returns from (0,3) to (1,0) and from (1,3) to the master along the
+horizontal channel, about 560 um, well within the 10 ns ring period.
+
+The clock enters at the middle of the west edge, runs east along the
+horizontal channel and branches north and south up the vertical channels to
+each tile's ``clk`` pin at the middle of its west edge. Column 0 is reached
+from the west strip. The cluster tree balances the tile pins against the
+insertion delay inside each tile, which keeps the skew between tiles within
+the limit of section 6.5.
+
+The cluster grid adds M7 straps over the tiles, joined to the tiles' M6
+straps, and a mesh of M8 and M9, whose straps are the cluster's supply pins.
+Signal routing in the cluster uses M2 to M7.
+
+6 Budgets and margins
+=====================
+
+6.1 Timing basis
+----------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+(derates 1.05 late and 0.95 early) on cells and nets. The SRAMs have a typical
+view only and carry 10% instead. Any figure that depends on SRAM timing is
+an estimate. The uncertainty is 35 ps for setup and 8 ps for hold,
+which leaves 1,141 ps of the 1,176 ps period to a path before its setup time.
+
+6.2 Tile link budgets
+---------------------
+
+Link outputs leave a bare register at the edge, while link inputs need the
+route lookup and the wire to the router block. The link ports are therefore
+budgeted at 80% output delay and 30% input delay, against the partition's mean
+clock arrival. The table gives what each side keeps.
+
+=====================  ==============  ==========  =====================================
+Side                   Delay outside   Kept, ps    Used for
+=====================  ==============  ==========  =====================================
+Output (flit, credit)  80%, 941 ps     200         clock-to-output and wire, about 150
+Input (flit, credit)   30%, 353 ps     788         wire to the router block, lookup, FIFO
+Channel                                153         1,141 - 200 - 788
+=====================  ==============  ==========  =====================================
+
+The route lookup takes about 530 ps at SS in RVT (Diopside-TILE design
+review, section 1, case R11), which leaves about 250 ps of the input share for
+the 120 um from the west pins to the router block and the FIFO write. The
+east credit enters beside the credit counters in the east strip, and the west
+input flit is the link path that crosses the tile. Skew between two
+neighbouring tiles is taken from the channel's 153 ps. The barrier and reset
+inputs of the tile use the same 30% and ``bar_arrive`` the same 80%. The ring
+ports of the tile use 50% of the ring period.
+
+6.3 Cluster I/O budgets
+-----------------------
+
+The specification gives the cluster port budgets at freeze. The ready signal
+of each stream port is held to the share of its data. The table gives what the
+cluster keeps inside, for the base and the ECO revision.
+
+================  ===========  ================  ==========  =========
+Group             Base         Kept inside, ps   ECO         Kept, ps
+================  ===========  ================  ==========  =========
+West ingress      529 (45%)    612               647 (55%)   494
+East egress       470 (40%)    671               588 (50%)   553
+Ring host ports   5 ns         4,965             5 ns        4,965
+================  ===========  ================  ==========  =========
+
+Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The clock
+insertion delay at the port registers counts against the output budgets and
+helps the input budgets.
+
+6.4 IR drop
+-----------
+
+The specification's static IR drop of 3% per rail is shared between the
+levels, because the drops add. The tile grid is allowed 1.5% and the cluster
+grid 1.5%. The macro power is counted at 4 mW for each 256x64 macro and 2 mW
+for the 256x32 macro, which is 18 mW for a tile and 144 mW for the cluster.
+The cell power comes from the activity of the sustained workload.
+
+6.5 Vt mix and skew
+-------------------
+
+SLVT cells are limited to 28% of all cells. Synthesis maps to RVT and LVT only,
+and SLVT cells enter through timing repair. Skew across the cluster is limited
+to 100 ps. Both are measured by scripts of the project.
+
+6.6 Cell budget
+---------------
+
+The tile's 24,000 cells count as placed. About 1,700 hold buffers on the SRAM
+inputs (338 inputs at about five each) and about 900 for scan hold repair come
+on top of the logic. About 2,500 of the 24,000 are therefore kept for repair,
+and synthesis aims at about 21,500, the sum of the units in section 3.1. The
+hold buffer count rests on the typical-only SRAM model and is an estimate. The
+cluster top is planned at 12,000 cells.
+
+7 Scan and clock gating
+=======================
+
+Full scan is used throughout. ASAP7 scan flops have no asynchronous reset,
+and the design resets synchronously. Synthesis maps the flops to plain flops
+that have an ``SDFH*`` scan twin, and scan insertion swaps the twins in.
+``DFFHQx4`` has no scan twin and is not used. The synchronizer flops are not
+scanned. Chains are split by clock domain, are stitched after placement, and
+hold at most 600 flops each.
+
+=========  ======  ============  ================================================
+Level      Chains  Domain        Content
+=========  ======  ============  ================================================
+Tile       9       ``clk``       the tile's ``clk`` flops
+Tile       1       ``ring_clk``  the ring side of the ring node
+Cluster    80      both          one tile chain each, with the top's flops added
+=========  ======  ============  ================================================
+
+Each cluster chain is one tile chain, and the flops of the top are appended
+to chains of the same clock domain, spread evenly. A tile chain must leave room
+for its share, which is set from the top's flop count after synthesis.
+
+Clock gates are ``ICGx*`` cells inferred in synthesis from register enables
+of at least four flops, and the RTL instantiates none. Their test enable pin is
+tied to ``scan_en``, which lets the gated flops shift in the ``shift`` mode.
+
+8 ECO revision
+==============
+
+After netlist freeze the ECO revision changes the cluster's boundary in three
+ways.
+
+=================================  ========================  ==========================
+Item                               Base                      ECO
+=================================  ========================  ==========================
+West ingress input delay           529 ps (45%)              647 ps (55%)
+East egress output delay           470 ps (40%)              588 ps (50%)
+``m_axis_*`` pins                  middle of the east edge   north third of the east edge
+=================================  ========================  ==========================
+
+The ECO is a script on the routed cluster database. The tiles and the clock
+tree stay frozen, and at most 2% of the top's own cells (about 240 of 12,000)
+may be added or moved. The ECO changes no function and needs no RTL patch.
+Its result is proved equivalent to the base netlist and signed off under the
+configuration ``cluster_eco``, with the same limits, a frozen table and the
+ECO port budgets.
+
+The base keeps the ingress input registers and the egress output registers at
+the pins. Each pin path is then one register and a wire, and the 118 ps that
+the ECO takes on each side come out of that path alone. Buffering and moving
+a few cells can recover them without touching the FIFOs behind the
+registers. The egress output registers already sit between the middle and the
+north third of the east edge, so the pin move lengthens a wire by some tens of
+um and adds no register stage.
+
+9 Verification
+==============
+
+9.1 Reference model and testbenches
+-----------------------------------
+
+This specification, the interface document and a transaction-level reference
+model in SystemVerilog (``model/``) come before the RTL. The tile testbench
+and the cluster testbench are self-checking, are written from the documents
+rather than from the RTL, and check against the model. The cluster testbench
+runs the
+sustained workload, which measures the stream rates over at least 2,000
+cycles of back-to-back 64-beat packets and gives the activity for power.
+
+Each reset is tested alone at both levels, in the middle of traffic, and with
+an access offered in the first cycle after the reset ends. A ``rst_n`` pulse
+of one cycle at the tile is among them. Each counterexample of the models
+becomes a bench case.
+
+9.2 Figures
+-----------
+
+The figures below are measured by the benches and the flow. None has been
+measured yet, and the values given are the targets.
+
+===========================  ========  ==================================================
+Figure                       Target    Measured by
+===========================  ========  ==================================================
+``tile_latency_cycles``      <= 5      tile testbench, head flit, no contention
+``mac_busy_pct``             100       tile testbench, burst on data in the banks
+``ingress_beats_pct``        100       cluster testbench, sustained workload
+``egress_beats_pct``         100       cluster testbench, sustained workload
+Tile cells as placed         24,000    placement of the tile
+Tile utilization             54%       project script on the placed tile
+SLVT share                   <= 28%    project script, both levels
+Skew across the cluster, ps  <= 100    project script on the routed cluster
+Static IR drop, each level   <= 1.5%   sign-off at each level
+===========================  ========  ==================================================
+
+9.3 Model checking
+------------------
+
+The link protocol and the router pipeline are checked in Murphi (rumur) before
+the router RTL, and ``make model`` runs both models outside CI. The link model
+(``link.m``) has two rows of two routers with flits and credits as messages,
+and a message that a state does not expect is an error. The pipeline model
+(``router_pipeline.m``) follows one router cycle by cycle with its FIFOs,
+lookup, switch allocation, registered credit flags, counters and lookahead.
+Both check ownership of outputs, delivery of every flit in order, and deadlock.
+Each run and its result, from ``make model`` on the first trial, is given below.
+
+.. list-table:: Model checking runs
+   :header-rows: 1
+   :widths: 24 44 16 16
+
+   * - Run
+     - Configuration
+     - Result
+     - States
+   * - ``link_crossing``
+     - Crossing multicast trees, FIFO 2, worms of 4 flits
+     - Pass
+     - 69,696
+   * - ``link_turn_coupled``
+     - Cross-row tree of R1, both rows fed by one ingress, worms of 5 flits
+     - Pass
+     - 650
+   * - ``link_every_tree``
+     - All 225 pairs of trees, FIFO 1, worms of 2 flits
+     - Pass
+     - 603,729
+   * - ``link_shared_crossing``
+     - The plan's shared local output, crossing trees
+     - Deadlock, as expected
+     - 5,666
+   * - ``link_shared_turn_coupled``
+     - The plan's shared local output, tree of R1
+     - Deadlock, as expected
+     - 49
+   * - ``pipeline``
+     - Free senders and drains, FIFO 4, two inputs and two outputs
+     - Pass
+     - 1,431,588
+   * - ``pipeline_stream``
+     - Continuous stream of back-to-back worms, FIFO 6
+     - Pass, no idle cycle
+     - 13
+   * - ``pipeline_stream_five``
+     - As above with FIFO 5
+     - Idle cycle, as expected
+     - 10
+   * - ``pipeline_one_credit``
+     - Lookahead that checks one credit only
+     - Overflow, as expected
+     - 138,302
+
+The models settle three points of this specification. A vertical arrival must
+have a local output of its own (V), because with a shared local output the two
+crossing trees of the second review deadlock. A head granted behind a tail on
+the tail's own outputs may leave only when the credit flags show a credit for
+it after the tail has taken its own, so the router holds such a head in its ST
+cycle until the flag is set. Six FIFO entries are needed for back-to-back worms
+at full rate, because five leave one idle cycle at each worm boundary.
+
+The models are cut down to finish within five minutes each. The link model
+runs every pair of trees only at FIFO depth 1 with worms of two flits, and
+leaves out the local input L, the east outputs of column 1, table writes and
+dropped worms. Its credits return in the step that frees the entry, which can
+only hide a delay and never a hang. The pipeline model has two inputs and two
+outputs, because every input and output has the same FIFO, request and counter
+logic, and runs its open configuration at FIFO depth 4. Its liveness check is
+off because it did not finish, so that run relies on deadlock detection and
+the credit invariants. Fairness between an input that keeps an output across
+back-to-back worms and a multicast head that waits for it is not checked.
+
+Each counterexample is replayed by a testbench run: the crossing trees
+(``cluster:test=crossing``), the cross-row tree of R1 (``cluster:test=tree``),
+the lookahead on the last credit (``tile:test=lastcredit``) and the idle cycle
+at a worm boundary (``tile:test=b2b``).
+
+9.4 Sign-off
+------------
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
+``tile``, ``cluster`` and ``cluster_eco``. It checks the testbenches on RTL and
+netlists, coverage and mutants, equivalence, clock-domain crossings, timing
+in both modes at both corners, port budgets, electrical rules, the layout, the
+power grid, IR drop, DRC and LVS. CI runs ``signoff run --only
+lock,design,bench`` and ``signoff run --early`` on each level, and the flow
+through global placement. ``make signoff`` rebuilds all levels to GDS and
+runs everything, outside CI.
+
+Scripts of the project cover what the command does not measure.
+
+================================  ===============================================================
+Script                            Check
+================================  ===============================================================
+Scan shift simulation             a pattern shifted through each chain of both levels
+Four-state reset simulation       no control output unknown after reset (Icarus)
+Flat timing                       the whole cluster with the tiles' netlists and parasitics
+Floorplan and scan targets        utilization, keep-outs, pin sides, macro orientation, chains,
+                                  routing layers, channel widths
+Vt share and skew                 SLVT share, skew across the cluster
+================================  ===============================================================
