@@ -5,9 +5,25 @@ SHELL    := /bin/bash
 THREADS  ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench early model synth place signoff clean
+.PHONY: all ci ci-function ci-flow early bench model synth place signoff clean
 
 all: place
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: ci-function ci-flow early
+
+ci-function:
+	signoff run signoff/tile.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/tile.ci
+	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/cluster.ci
+
+ci-flow: tile-place tile-check-place tile-check-floorplan check-place-bad check-floorplan-bad scan-sim-selftest
+
+# The tile is judged on its placed database, the cluster on its netlist.
+early: build/tile/3_place.odb build/cluster/1_synth.v
+	signoff run signoff/tile.toml -j $(THREADS) --early build/tile/3_place.odb
+	signoff run signoff/cluster.toml -j $(THREADS) --early build/cluster/1_synth.v
 
 # ----------------------------------------------------------------------------
 # Function: benches at both levels
@@ -25,6 +41,21 @@ bench:
 # Physical flow
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
+-include flow/cluster.mk
+
+# ----------------------------------------------------------------------------
+# Layout pictures, committed under doc/images
+# ----------------------------------------------------------------------------
+KIT_LEF   := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef
+
+doc/images/%.png: build/%.odb scripts/layout_picture.py scripts/write_def.tcl
+	@mkdir -p $(@D) build/pictures
+	PICTURE_DB=$< PICTURE_DEF=build/pictures/$(notdir $*).def openroad -no_init -no_splash -exit scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/$(notdir $*).def -rd width=700 \
+	  -rd lefs="$(PICTURE_LEFS) $(wildcard build/tile/tile.lef)" -rd png=$@
 
 clean:
 	rm -rf build/*

@@ -13,7 +13,7 @@ The plan was reviewed by people who had no part in it and were given only the
 requirements and the plan. Each finding below has a concrete failing case. The
 table gives the case, its severity, the fix that the specification now carries
 and the test or run that covers it. Bench runs are named by their plusargs
-(``tile:test=r2`` is the run ``+test=r2`` of the tile testbench).
+(``tile:test=turn`` is the run ``+test=r2`` of the tile testbench).
 
 .. list-table:: Findings of the first review
    :header-rows: 1
@@ -32,7 +32,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Serious
      - Turn rule of R2, and the compiler rule that both halves of one packet
        never meet at one output (interface specification, section 11).
-     - Murphi link model; ``cluster:test=r1`` (legal cross-row tree at full
+     - Murphi link model; ``cluster:test=tree`` (legal cross-row tree at full
        rate).
    * - R2
      - Two multicast worms hold E plus a vertical output in neighbouring
@@ -40,7 +40,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Serious
      - Flits from N or S go only to the local side. Other mask bits are dropped
        and set the sticky turn error.
-     - Murphi link model; ``tile:test=r2``.
+     - Murphi link model; ``tile:test=turn``.
    * - R3
      - The egress pairs flits by position, so rows of different lengths, unequal
        stream numbers or a reset mid-packet mix packets without an error.
@@ -48,14 +48,14 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Stream number in both heads, pairing head with head of the same stream
        and tail with tail, sticky pair error and drain of both rows, first beat
        after reset is a head.
-     - ``cluster:test=r3``.
+     - ``cluster:test=pair_error`` and ``cluster:test=reset_clk``.
    * - R4
      - The next head reaches the FIFO head only after the tail's ST cycle, so
        every 64-flit packet takes 65 cycles.
      - Serious
      - The entry behind a tail requests in the tail's ST cycle, and the worm's
        own outputs count as free.
-     - Murphi pipeline model; ``tile:test=r4``; cluster workload figures.
+     - Murphi pipeline model; ``tile:test=b2b``; cluster workload figures.
    * - R5
      - A 32-bit store to offset 4 of a bank word overwrites offset 0, because
        the macros have no write mask.
@@ -63,7 +63,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Every write narrower than 64 bits is a read-modify-write. The MAC
        reserves the macros of its burst, and the core's data lives in bank W
        words 448 to 511.
-     - ``tile:test=r5``.
+     - ``tile:test=core_mac``.
    * - R6
      - With six lanes taking byte i of each vector, bytes 6 and 7 need a second
        cycle in which four lanes idle.
@@ -85,13 +85,13 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - The reset side's handshake register follows its synchronized peer, an
        access caught by a ``clk`` reset is answered with status 1, and a frame
        for a tile in reset is answered at once with status 1.
-     - ``tile:test=reset``; ``cluster:test=r8``.
+     - ``tile:test=rst_clk``, ``tile:test=rst_ring``; ``cluster:test=reset_clk``, ``cluster:test=reset_ring``.
    * - R9
      - A ring reset alone clears the barrier's participation mask while tiles
        wait.
      - Serious
      - The mask is a ``clk``-domain register written through the handshake.
-     - ``cluster:test=r9``.
+     - ``cluster:test=barrier``.
    * - R10
      - With ``scan_en`` held at 1 in shift, flops behind clock gates are not
        timed and shift hold is never repaired.
@@ -143,7 +143,7 @@ gives each case and its outcome in the design.
        with its own receive FIFO and packing register in the buffer manager,
        so they never wait for an output held by a W or L worm.
      - Murphi link model (the plan's variant deadlocks, the design does not);
-       ``tile:test=cross``; ``cluster:test=cross``.
+       ``tile:test=crossing``; ``cluster:test=crossing``.
    * - S2
      - A full circular buffer blocks the west FIFO of its tile and with it the
        stream that is needed to empty the buffer.
@@ -151,7 +151,7 @@ gives each case and its outcome in the design.
      - Compiler rule: each destination buffer holds everything its producers
        can send before its consumption is certain to proceed, and barriers
        bound the amount where the data flow does not.
-     - ``tile:test=full`` and ``cluster:test=full`` (stall and resume after
+     - ``tile:test=buffer_full`` and ``cluster:test=buffer_full`` (stall and resume after
        the buffer is released).
    * - S3
      - Two egress streams leave column 3 of both rows in different orders, so
@@ -159,7 +159,7 @@ gives each case and its outcome in the design.
      - Serious
      - Compiler rule: in one configuration all egress traffic comes from one
        source pair that sends its packets in the same order on both rows.
-     - ``cluster:test=order`` (pair error and drain as specified).
+     - ``cluster:test=egress_order`` (pair error and drain as specified).
    * - S4
      - A short ``rst_n`` pulse clears the acknowledge toggle while the ring side
        still holds the request, so the last ring write is replayed into the
@@ -168,4 +168,4 @@ gives each case and its outcome in the design.
      - The acknowledge register is never cleared by ``rst_n``. It follows the
        synchronized request while the ``clk`` domain is in reset, so a pulse of
        any length neither replays nor invents an access.
-     - ``tile:test=reset`` (pulses of 16 cycles and of 1 cycle).
+     - ``tile:test=short_pulse`` (pulses of 16 cycles and of 1 cycle).

@@ -801,7 +801,7 @@ back-to-back worms and a multicast head that waits for it is not checked.
 
 Each counterexample is replayed by a testbench run: the crossing trees
 (``cluster:test=crossing``), the cross-row tree of R1 (``cluster:test=tree``),
-the lookahead on the last credit (``tile:test=lastcredit``) and the idle cycle
+the lookahead on the last credit (``tile:test=b2b``) and the idle cycle
 at a worm boundary (``tile:test=b2b``).
 
 9.4 Sign-off

@@ -28,30 +28,50 @@ model = ["tb/models/fakeram7_256x32.v"]
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/tile.sdc", "constraints/tile_func.sdc"]
+sdc  = ["constraints/tile_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/tile.sdc", "constraints/tile_shift.sdc"]
+sdc  = ["constraints/tile_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Tile port budgets
 # ----------------------------------------------------------------------------
 # Link outputs leave a bare edge register, so the neighbour gets 80% of the
-# period; link inputs keep 70% for the route lookup and the FIFO write.
+# period. Link inputs keep 70% for the route lookup and the FIFO write.
 [[timing.port]]
-name       = ["e_out_flit*", "e_out_valid", "n_out_flit*", "n_out_valid", "s_out_flit*", "s_out_valid", "w_in_credit", "n_in_credit", "s_in_credit"]
-modes      = ["func"]
+name       = ["e_out_flit*", "e_out_valid", "n_out_flit*", "n_out_valid", "s_out_flit*", "s_out_valid", "w_in_credit", "n_in_credit", "s_in_credit", "bar_arrive"]
 output_pct = [0, 80]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
 
 [[timing.port]]
-name      = ["w_in_flit*", "w_in_valid", "n_in_flit*", "n_in_valid", "s_in_flit*", "s_in_valid", "e_out_credit", "n_out_credit", "s_out_credit"]
-modes     = ["func"]
+name      = ["w_in_flit*", "w_in_valid", "n_in_flit*", "n_in_valid", "s_in_flit*", "s_in_valid", "e_out_credit", "n_out_credit", "s_out_credit", "bar_release", "rst_n"]
 input_pct = [0, 30]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
+
+# The ring passes one register stage a tile at 100 MHz, so half the period
+# is left to each side.
+[[timing.port]]
+name      = ["ring_in_data*", "ring_in_valid", "ring_rst_n", "ring_out_data*", "ring_out_valid"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Scan ports are timed in both modes, at 30% in and 80% out of their clock.
+[[timing.port]]
+name       = ["scan_en", "scan_in*", "scan_out*"]
+input_pct  = [0, 30]
+output_pct = [0, 80]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 # ----------------------------------------------------------------------------
 # Scan

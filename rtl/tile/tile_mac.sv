@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tile_mac #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,6 @@
+# ============================================================================
+# tile_shift.sdc : scan shift mode of the tile, both clocks at 10 ns
+# ============================================================================
+
+set sdc_mode shift
+source [file join [file dirname [info script]] tile.sdc]

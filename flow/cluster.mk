@@ -1,0 +1,158 @@
+# ============================================================================
+# cluster.mk : cluster scan, clock tree, routing, views and checks
+# ============================================================================
+
+CLUSTER_THREADS      := 4
+CLUSTER_OPENROAD      = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
+CLUSTER_LIBRARIES     = FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS) build/tile/tile_slow.lib" \
+                        FLOW_FAST_LIBS="$(FLOW_FAST_LIBS) build/tile/tile_fast.lib" \
+                        FLOW_TYPICAL_LIBS="$(FLOW_TYPICAL_LIBS) build/tile/tile_typical.lib"
+
+# Views of the hardened tile
+CLUSTER_TILE_CHAINS  ?= build/tile/scan_chains.rpt
+CLUSTER_TILE_NETLIST ?= build/tile/6_final.v
+CLUSTER_TILE_GDS     ?= build/tile/6_final.gds
+
+.PHONY: cluster-scan cluster-cts cluster-route cluster-final cluster-gds cluster-picture scan-sim-cluster
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+cluster-scan: build/cluster/4_scan.odb
+
+build/cluster/4_scan.odb: build/cluster/3_place.odb $(CLUSTER_TILE_CHAINS) flow/scripts/cluster_scan.tcl \
+                          flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl constraints/cluster.sdc
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
+	  SCAN_SYNCHRONIZERS=6 SCAN_MAX_LENGTH=600 SCAN_BLOCK_CHAINS=$(CLUSTER_TILE_CHAINS) \
+	  SCAN_REPORT=build/cluster/scan_chains.rpt \
+	  $(CLUSTER_OPENROAD) -log build/cluster/4_scan.log flow/scripts/cluster_scan.tcl
+
+build/cluster/scan_chains.rpt: build/cluster/4_scan.odb
+
+scan-sim-cluster: build/cluster/6_final.v build/cluster/scan_chains.rpt $(CLUSTER_TILE_NETLIST)
+	tclsh scripts/scan_shift_sim.tcl -top cluster -chains build/cluster/scan_chains.rpt \
+	  -work build/cluster/scan_sim build/cluster/6_final.v $(CLUSTER_TILE_NETLIST)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+cluster-cts: build/cluster/5_cts.odb
+
+build/cluster/5_cts.odb: build/cluster/4_scan.odb build/tile/tile_slow.lib build/tile/tile_fast.lib \
+                         flow/scripts/cluster_cts.tcl constraints/cluster.sdc
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
+	  FLOW_TILE_LIB_SLOW=build/tile/tile_slow.lib FLOW_TILE_LIB_FAST=build/tile/tile_fast.lib \
+	  $(CLUSTER_OPENROAD) -log build/cluster/5_cts.log flow/scripts/cluster_cts.tcl
+
+# ============================================================================
+# Routing, fill and views
+# ============================================================================
+
+cluster-route: build/cluster/6_route.odb
+cluster-final: build/cluster/6_final.odb
+cluster-gds: build/cluster/6_final.gds
+cluster-picture: build/cluster/cluster.png
+
+build/cluster/6_route.odb: build/cluster/5_cts.odb flow/scripts/cluster_route.tcl constraints/cluster.sdc
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
+	  $(CLUSTER_OPENROAD) -log build/cluster/6_route.log flow/scripts/cluster_route.tcl
+
+build/cluster/6_final.odb: build/cluster/6_route.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
+	  $(CLUSTER_OPENROAD) -log build/cluster/6_final.log flow/scripts/cluster_final.tcl
+
+build/cluster/6_final.v build/cluster/6_final.def build/cluster/6_final.spef: build/cluster/6_final.odb
+
+# The technology file names the LEFs relative to the DEF's folder, as the stream-out reads them.
+build/cluster/klayout.lyt: build/tile/tile.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $@ --reference-dir build/cluster \
+	  --lef-files $(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath build/tile/tile.lef)
+
+build/cluster/6_final.gds: build/cluster/6_final.def build/cluster/klayout.lyt $(CLUSTER_TILE_GDS)
+	klayout -zz -rd design_name=cluster -rd in_def=build/cluster/6_final.def \
+	  -rd in_files="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CLUSTER_TILE_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=build/cluster/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/cluster/6_final_gds.log 2>&1 || (cat build/cluster/6_final_gds.log; exit 1)
+
+build/cluster/cluster.png: build/cluster/6_final.def build/cluster/klayout.lyt flow/scripts/cluster_picture.py
+	$(PYTHON_EXE) flow/scripts/cluster_picture.py build/cluster/klayout.lyt $< $@
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: cluster-checks check-flat-timing check-cluster-skew check-channels check-vt-share check-reset-x \
+        check-flat-timing-bad check-cluster-skew-bad check-channels-bad check-vt-share-bad check-reset-x-bad
+
+cluster-checks: check-flat-timing check-cluster-skew check-channels check-vt-share check-reset-x scan-sim-cluster
+
+# Parasitics are sign-off's own extraction where a run left them, the flow's otherwise.
+flat_spef       = $(firstword $(wildcard build/signoff/$(1)/parasitics/$(2).spef) $(3))
+CLUSTER_TILE_SPEF ?= build/tile/6_final.spef
+CLUSTER_FLAT     = FLAT_TOP_NETLIST=build/cluster/6_final.v FLAT_TILE_NETLIST=$(CLUSTER_TILE_NETLIST)
+CLUSTER_FLAT_SS  = FLAT_CORNER=slow FLAT_LIBS="$(FLOW_SLOW_LIBS)" $(CLUSTER_FLAT) \
+                   FLAT_TOP_SPEF=$(call flat_spef,cluster,SS,build/cluster/6_final.spef) \
+                   FLAT_TILE_SPEF=$(call flat_spef,tile,SS,$(CLUSTER_TILE_SPEF))
+CLUSTER_FLAT_FF  = FLAT_CORNER=fast FLAT_LIBS="$(FLOW_FAST_LIBS)" $(CLUSTER_FLAT) \
+                   FLAT_TOP_SPEF=$(call flat_spef,cluster,FF,build/cluster/6_final.spef) \
+                   FLAT_TILE_SPEF=$(call flat_spef,tile,FF,$(CLUSTER_TILE_SPEF))
+CLUSTER_STA      = sta -no_splash -threads $(CLUSTER_THREADS) -exit
+
+check-flat-timing: build/cluster/6_final.v build/cluster/6_final.spef $(CLUSTER_TILE_NETLIST)
+	$(CLUSTER_FLAT_SS) FLAT_SDC=constraints/cluster_func.sdc \
+	  $(CLUSTER_STA) scripts/flat_timing.tcl > build/cluster/flat_timing_slow.log 2>&1; \
+	  slow=$$?; grep '^flat_timing:' build/cluster/flat_timing_slow.log; \
+	$(CLUSTER_FLAT_FF) FLAT_SDC=constraints/cluster_func.sdc \
+	  $(CLUSTER_STA) scripts/flat_timing.tcl > build/cluster/flat_timing_fast.log 2>&1; \
+	  fast=$$?; grep '^flat_timing:' build/cluster/flat_timing_fast.log; \
+	test $$slow -eq 0 -a $$fast -eq 0
+
+check-cluster-skew: build/cluster/6_final.v build/cluster/6_final.spef $(CLUSTER_TILE_NETLIST)
+	$(CLUSTER_FLAT_SS) FLAT_SDC=constraints/cluster_func.sdc \
+	  $(CLUSTER_STA) scripts/flat_skew.tcl > build/cluster/flat_skew_slow.log 2>&1; \
+	  slow=$$?; grep '^flat_skew:' build/cluster/flat_skew_slow.log; \
+	$(CLUSTER_FLAT_FF) FLAT_SDC=constraints/cluster_func.sdc \
+	  $(CLUSTER_STA) scripts/flat_skew.tcl > build/cluster/flat_skew_fast.log 2>&1; \
+	  fast=$$?; grep '^flat_skew:' build/cluster/flat_skew_fast.log; \
+	test $$slow -eq 0 -a $$fast -eq 0
+
+check-channels: build/cluster/3_place.odb
+	CHECK_DB=$< $(CLUSTER_OPENROAD) -log build/cluster/check_channels.log scripts/check_channels.tcl
+
+check-vt-share: build/cluster/6_final.v $(CLUSTER_TILE_NETLIST)
+	tclsh scripts/check_vt_share.tcl build/cluster/6_final.v cluster $(CLUSTER_TILE_NETLIST) tile
+
+check-reset-x:
+	tclsh scripts/reset_xcheck.tcl -bench scripts/reset_xcheck_tile.sv -work build/cluster/reset_x_tile \
+	  $(TILE_RTL) $(wildcard tb/models/*.v)
+	tclsh scripts/reset_xcheck.tcl -bench scripts/reset_xcheck_cluster.sv -work build/cluster/reset_x_cluster \
+	  $(CLUSTER_RTL) $(wildcard tb/models/*.v)
+
+# Each check must fail on its bad input.
+check-flat-timing-bad: build/cluster/6_final.v build/cluster/6_final.spef $(CLUSTER_TILE_NETLIST)
+	! $(CLUSTER_FLAT_SS) FLAT_SDC="constraints/cluster_func.sdc tests/cases/flat_timing_fast_clock.sdc" \
+	  $(CLUSTER_STA) scripts/flat_timing.tcl > build/cluster/flat_timing_bad.log 2>&1
+	grep -q '^flat_timing: FAIL setup$$' build/cluster/flat_timing_bad.log
+
+check-cluster-skew-bad: build/cluster/6_final.v build/cluster/6_final.spef $(CLUSTER_TILE_NETLIST)
+	! $(CLUSTER_FLAT_SS) FLAT_SDC="constraints/cluster_func.sdc tests/cases/flat_skew_late_branch.sdc" \
+	  $(CLUSTER_STA) scripts/flat_skew.tcl > build/cluster/flat_skew_bad.log 2>&1
+	grep -q '^flat_skew: slow  clk .* FAIL$$' build/cluster/flat_skew_bad.log
+
+check-channels-bad: build/cluster/3_place.odb
+	CHECK_DB=$< CHECK_OUTPUT=build/cluster/channel_wide.odb $(CLUSTER_OPENROAD) tests/cases/channel_wide.tcl
+	! CHECK_DB=build/cluster/channel_wide.odb $(CLUSTER_OPENROAD) -log build/cluster/check_channels_bad.log \
+	  scripts/check_channels.tcl
+	grep -q '^FAIL   u_tile_0_2 u_tile_0_3' build/cluster/check_channels_bad.log
+
+check-vt-share-bad:
+	! tclsh scripts/check_vt_share.tcl tests/cases/vt_share_slvt.v vt_share_slvt > build/cluster/vt_share_bad.log
+	grep -Eq '^FAIL +vt_share_slvt +8 +3 +1 +37.5$$' build/cluster/vt_share_bad.log
+
+check-reset-x-bad:
+	! tclsh scripts/reset_xcheck.tcl -bench scripts/reset_xcheck_tile.sv -work build/cluster/reset_x_bad \
+	  tests/cases/reset_xcheck_tile_bad.sv > build/cluster/reset_x_bad.log
+	grep -q '^reset_xcheck: e_out_valid unknown at cycle 0$$' build/cluster/reset_x_bad.log

@@ -1,0 +1,307 @@
+# ============================================================================
+# cluster_cts.tcl : clock trunks to the tiles and the top's tree
+# ============================================================================
+
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $::env(FLOW_INPUT)
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_KIT)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+
+# The platform estimates clock wires at 51 ohm/um, and the trunks run on M5.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# ============================================================================
+# Tile clock pins
+# ============================================================================
+
+# The tiles are clocked by the trunks built below, so the tree builder sees the top's own
+# registers only. Each tile pin is taken off its clock net here and joined to a trunk later.
+set clocks {clk ring_clk}
+set tile_pins [dict create]
+foreach clock $clocks {
+  set net [[$block findBTerm $clock] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend tile_pins $clock $iterm
+    }
+  }
+  foreach iterm [dict get $tile_pins $clock] {
+    $iterm disconnect
+  }
+  puts [format "cluster_cts: %-9s %d tile pins" $clock [llength [dict get $tile_pins $clock]]]
+}
+
+# ============================================================================
+# Tree of the top's registers
+# ============================================================================
+
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable \
+  -balance_levels \
+  -repair_clock_nets
+
+# ============================================================================
+# Trunks
+# ============================================================================
+
+# Each trunk starts at a root buffer beside the clock pin, runs east along the horizontal
+# channel to the middle of the tile columns and splits there into an H whose leaves stand in
+# the vertical channels (the west strip for column 0). A leaf drives the clock pins of the two
+# tiles of its column, up and down the channel.
+set trunk_cell   [$db findMaster BUFx12_ASAP7_75t_R]
+set trunk_step   90.0
+set leaf_inset   3.0
+
+set half_height [expr {[[$block getDieArea] yMax] / 2}]
+set north_bottom {}
+set south_top    {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > $half_height} { lappend north_bottom [$box yMin] } else { lappend south_top [$box yMax] }
+}
+set north_bottom [tcl::mathfunc::min {*}$north_bottom]
+set south_top    [tcl::mathfunc::max {*}$south_top]
+set channel_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
+puts [format "cluster_cts: horizontal channel centre at y %.2f um" $channel_y]
+
+proc trunk_buffer {name x y input} {
+  global block trunk_cell
+  set inst [odb::dbInst_create $block $trunk_cell $name]
+  $inst setLocation [um $x] [um [expr {$y - 0.135}]]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# One node of the H over a list of columns, each {x iterms}. A node over one column is its leaf.
+proc trunk_node {clock columns from_x input level} {
+  global channel_y leaf_inset trunk_step
+  set xs [lmap column $columns { lindex $column 0 }]
+  set x  [expr {([tcl::mathop::+ {*}$xs]) / double([llength $xs])}]
+  if {[llength $columns] == 1} { set x [expr {$x - $leaf_inset}] }
+
+  # repeaters along a hop longer than the step
+  set hops [expr {max(1, int(ceil(abs($x - $from_x) / $trunk_step)))}]
+  for {set hop 1} {$hop < $hops} {incr hop} {
+    set at [expr {$from_x + ($x - $from_x) * $hop / double($hops)}]
+    set input [trunk_buffer ${clock}_trunk_${level}_[format %.0f $x]_$hop $at $channel_y $input]
+  }
+  set output [trunk_buffer ${clock}_trunk_${level}_[format %.0f $x] $x $channel_y $input]
+
+  if {[llength $columns] == 1} {
+    foreach iterm [lindex $columns 0 1] { $iterm connect $output }
+    return
+  }
+  set half [expr {[llength $columns] / 2}]
+  trunk_node $clock [lrange $columns 0 [expr {$half - 1}]] $x $output [expr {$level + 1}]
+  trunk_node $clock [lrange $columns $half end] $x $output [expr {$level + 1}]
+}
+
+# The port net keeps only a root buffer, which feeds the trunk and the top's tree.
+set top_roots [dict create]
+foreach clock $clocks {
+  set port     [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set port_box [$port getBBox]
+  set root_x   [expr {[$port_box xMax] / double($dbu) + 1.0}]
+  set root_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+
+  set loads [$port_net getITerms]
+  foreach iterm $loads { $iterm disconnect }
+  set root_net [trunk_buffer ${clock}_root $root_x $root_y $port_net]
+  foreach iterm $loads { $iterm connect $root_net }
+  dict set top_roots $clock [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+
+  set columns [dict create]
+  foreach iterm [dict get $tile_pins $clock] {
+    set box [$iterm getBBox]
+    dict lappend columns [expr {[$box xMin] / double($dbu)}] $iterm
+  }
+  set columns [lsort -real -index 0 [lmap {x iterms} $columns { list $x $iterms }]]
+  trunk_node $clock $columns $root_x $root_net 0
+}
+
+# ============================================================================
+# Balance
+# ============================================================================
+
+# A tile's registers see the clock at its pin plus the insertion delay of the tile's own tree,
+# which its Liberty view gives as the clock tree path arcs of the clock pin.
+proc tile_insertion {lib pin} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} { set start [string first "pin (\"$pin\")" $text] }
+  if {$start < 0} { error "cluster_cts: $lib has no pin $pin" }
+  set found {}
+  foreach side {min max} {
+    set at [string first "${side}_clock_tree_path" $text $start]
+    if {$at < 0} { error "cluster_cts: $lib gives no ${side}_clock_tree_path for $pin" }
+    if {![regexp {cell_rise\s*\(\s*\w*\s*\)\s*\{\s*values\s*\(\s*"([-0-9.e]+)} [string range $text $at end] -> value]} {
+      error "cluster_cts: unparsed ${side}_clock_tree_path of $pin in $lib"
+    }
+    lappend found $value
+  }
+  return $found
+}
+
+proc pin_arrival {pin clock corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  sta::time_sta_ui [dict get $times $clock $corner]
+}
+
+# {top_min top_max top_mean tile_min tile_max tile_mean} in ps at one corner
+proc latencies {clock corner} {
+  global tile_pins insertion
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure $clock] name pins means
+  set top {}
+  dict for {pin corners} $pins {
+    if {[dict exists $corners $corner]} { lappend top [sta::time_sta_ui [dict get $corners $corner]] }
+  }
+  lassign [dict get $insertion $clock $corner] early late
+  set tile {}
+  foreach iterm [dict get $tile_pins $clock] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [pin_arrival $pin $name $corner]
+    lappend tile [expr {$arrival + $early}] [expr {$arrival + $late}]
+  }
+  set top_mean  [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+  set tile_mean [expr {[tcl::mathop::+ {*}$tile] / [llength $tile]}]
+  list [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] $top_mean \
+       [tcl::mathfunc::min {*}$tile] [tcl::mathfunc::max {*}$tile] $tile_mean
+}
+
+proc report_latencies {clock} {
+  foreach corner {slow fast} {
+    lassign [latencies $clock $corner] top_min top_max top_mean tile_min tile_max tile_mean
+    set skew [expr {max($top_max, $tile_max) - min($top_min, $tile_min)}]
+    puts [format "cluster_cts: %-9s %-5s top %6.1f .. %6.1f (mean %6.1f)  tiles %6.1f .. %6.1f (mean %6.1f)  skew %6.1f ps" \
+      $clock $corner $top_min $top_max $top_mean $tile_min $tile_max $tile_mean $skew]
+  }
+}
+
+set ::clock_tree_built 1
+set insertion [dict create]
+foreach clock $clocks {
+  foreach corner {slow fast} {
+    set lib $::env(FLOW_TILE_LIB_[string toupper $corner])
+    dict set insertion $clock $corner [tile_insertion $lib $clock]
+  }
+  puts "cluster_cts: tile insertion of $clock (min max, ps): [dict get $insertion $clock]"
+}
+
+# Delay buffers go ahead of whichever side is early: the top's tree, or the trunk's first hop.
+# They are added one at a time until the next one would overshoot.
+set delay_cell BUFx4_ASAP7_75t_R
+foreach clock $clocks {
+  report_latencies $clock
+  lassign [latencies $clock slow] - - top_mean - - tile_mean
+  set gap [expr {$tile_mean - $top_mean}]
+  if {$gap > 0} {
+    set loads [dict get $top_roots $clock]
+  } else {
+    set loads {}
+    foreach iterm [[$block findNet ${clock}_root_net] getITerms] {
+      if {[string match ${clock}_trunk_* [[$iterm getInst] getName]]} {
+        lappend loads [[$iterm getInst] getName]/A
+      }
+    }
+  }
+  lassign [[$block findInst ${clock}_root] getLocation] root_x root_y
+  set count 0
+  set step  20.0
+  while {abs($gap) > $step / 2 && $count < 40} {
+    incr count
+    set x [expr {$root_x / double($dbu) + 1.0 + 1.2 * ($count % 4)}]
+    set y [expr {$root_y / double($dbu) + 0.27 * ($count / 4)}]
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $loads] -location [list $x $y] \
+      -buffer_name ${clock}_delay_$count -net_name ${clock}_delay_${count}_net
+    lassign [latencies $clock slow] - - top_mean - - tile_mean
+    set new_gap [expr {$tile_mean - $top_mean}]
+    set step [expr {abs($gap - $new_gap)}]
+    set flipped [expr {($new_gap > 0) != ($gap > 0)}]
+    set gap $new_gap
+    if {$flipped} break
+  }
+  puts [format "cluster_cts: %-9s %d delay buffers, gap %.1f ps at the slow corner" $clock $count $gap]
+}
+
+# ============================================================================
+# Legal placement
+# ============================================================================
+
+detailed_placement
+estimate_parasitics -placement
+foreach clock $clocks {
+  report_latencies $clock
+}
+write_db [file rootname $::env(FLOW_OUTPUT)]_tree.odb
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again.
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Setup is repaired as in the functional mode, where the scan enable is held low: it crosses
+# the die in about 800 ps at the slow corner and is timed at 10 ns in the shift mode. Hold is
+# repaired with the enable free, so that shift paths are covered too.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+foreach clock $clocks {
+  report_latencies $clock
+}
+
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} { incr cells }
+}
+puts [format "cluster_cts: cells %d" $cells]
+proc report_slacks {mode} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "cluster_cts: %-5s %-5s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps" $mode $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+report_slacks free
+set_case_analysis 0 [get_ports scan_en]
+report_slacks func
+set reports [file rootname $::env(FLOW_OUTPUT)]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${reports}_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${reports}_hold.rpt
+
+write_db $::env(FLOW_OUTPUT)
