@@ -719,7 +719,9 @@ cycle while ``m_axis_tready`` is high.
 The barrier releases all tiles with a one-cycle pulse on ``bar_release`` when
 ``BAR_MASK`` is not 0 and every tile in the mask asserts ``bar_arrive``. After a
 release it waits until no tile in the mask asserts ``bar_arrive`` before it can
-release again. A tile outside the mask is ignored.
+release again. A tile outside the mask takes no part in the decision, but
+the release pulse reaches every tile, so a tile outside the mask that waits at
+the barrier is released with the others.
 
 10.5 Cluster registers
 ----------------------
