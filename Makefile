@@ -53,8 +53,8 @@ PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1
 
 doc/images/%.png: build/%.odb scripts/layout_picture.py scripts/write_def.tcl
 	@mkdir -p $(@D) build/pictures
-	PICTURE_DB=$< PICTURE_DEF=build/pictures/$(notdir $*).def openroad -no_init -no_splash -exit scripts/write_def.tcl
-	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/$(notdir $*).def -rd width=700 \
+	PICTURE_DB=$< PICTURE_DEF=build/pictures/$(subst /,_,$*).def openroad -no_init -no_splash -exit scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/$(subst /,_,$*).def -rd width=700 \
 	  -rd lefs="$(PICTURE_LEFS) $(wildcard build/tile/tile.lef)" -rd png=$@
 
 clean:

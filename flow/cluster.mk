@@ -4,14 +4,16 @@
 
 CLUSTER_THREADS      := 4
 CLUSTER_OPENROAD      = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
-CLUSTER_LIBRARIES     = FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS) build/tile/tile_slow.lib" \
-                        FLOW_FAST_LIBS="$(FLOW_FAST_LIBS) build/tile/tile_fast.lib" \
-                        FLOW_TYPICAL_LIBS="$(FLOW_TYPICAL_LIBS) build/tile/tile_typical.lib"
 
 # Views of the hardened tile
+CLUSTER_TILE_VIEWS   ?= build/tile
 CLUSTER_TILE_CHAINS  ?= build/tile/scan_chains.rpt
 CLUSTER_TILE_NETLIST ?= build/tile/6_final.v
 CLUSTER_TILE_GDS     ?= build/tile/6_final.gds
+
+CLUSTER_LIBRARIES     = FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS) $(CLUSTER_TILE_VIEWS)/tile_slow.lib" \
+                        FLOW_FAST_LIBS="$(FLOW_FAST_LIBS) $(CLUSTER_TILE_VIEWS)/tile_fast.lib" \
+                        FLOW_TYPICAL_LIBS="$(FLOW_TYPICAL_LIBS) $(CLUSTER_TILE_VIEWS)/tile_typical.lib"
 
 .PHONY: cluster-scan cluster-cts cluster-route cluster-final cluster-gds cluster-picture scan-sim-cluster
 
@@ -40,10 +42,10 @@ scan-sim-cluster: build/cluster/6_final.v build/cluster/scan_chains.rpt $(CLUSTE
 
 cluster-cts: build/cluster/5_cts.odb
 
-build/cluster/5_cts.odb: build/cluster/4_scan.odb build/tile/tile_slow.lib build/tile/tile_fast.lib \
+build/cluster/5_cts.odb: build/cluster/4_scan.odb $(CLUSTER_TILE_VIEWS)/tile_slow.lib $(CLUSTER_TILE_VIEWS)/tile_fast.lib \
                          flow/scripts/cluster_cts.tcl constraints/cluster.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
-	  FLOW_TILE_LIB_SLOW=build/tile/tile_slow.lib FLOW_TILE_LIB_FAST=build/tile/tile_fast.lib \
+	  FLOW_TILE_LIB_SLOW=$(CLUSTER_TILE_VIEWS)/tile_slow.lib FLOW_TILE_LIB_FAST=$(CLUSTER_TILE_VIEWS)/tile_fast.lib \
 	  $(CLUSTER_OPENROAD) -log build/cluster/5_cts.log flow/scripts/cluster_cts.tcl
 
 # ============================================================================
@@ -66,10 +68,10 @@ build/cluster/6_final.odb: build/cluster/6_route.odb flow/scripts/cluster_final.
 build/cluster/6_final.v build/cluster/6_final.def build/cluster/6_final.spef: build/cluster/6_final.odb
 
 # The technology file names the LEFs relative to the DEF's folder, as the stream-out reads them.
-build/cluster/klayout.lyt: build/tile/tile.lef
+build/cluster/klayout.lyt: $(CLUSTER_TILE_VIEWS)/tile.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $@ --reference-dir build/cluster \
-	  --lef-files $(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath build/tile/tile.lef)
+	  --lef-files $(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(CLUSTER_TILE_VIEWS)/tile.lef)
 
 build/cluster/6_final.gds: build/cluster/6_final.def build/cluster/klayout.lyt $(CLUSTER_TILE_GDS)
 	klayout -zz -rd design_name=cluster -rd in_def=build/cluster/6_final.def \

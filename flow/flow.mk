@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan, power grid and placement
+# flow.mk : tile and cluster flow, synthesis to views
 # ============================================================================
 
 FLOW_THREADS   := 8

@@ -24,53 +24,68 @@ parasitics, with the trunk's wires on M5.
 2 Balance
 =========
 
-The first run sized the delay from the first buffer alone. That buffer also
-took over the long net to the root of the top's tree, so it measured 91 ps,
-three buffers were added, and 123 ps of the gap remained. Delay buffers are
-now added one at a time until the next would overshoot.
+The first run sized the delay from the first buffer alone. That buffer stood
+at the clock pin and took over the long net to the root of the top's tree, so
+it measured 91 ps, three buffers were added, and 123 ps of the gap remained.
+Delay buffers are now placed beside the root of the early side and added one
+at a time until the next would overshoot.
 
-==========  ==================  =============  =============  ==========
-Clock       Gap before (ps)     Buffers        Gap after ps   Per buffer
-==========  ==================  =============  =============  ==========
-clk, run 1  277.5               3              123.1          91.2 (1st)
-clk         276.9               7              -5.2           about 40
-ring_clk    198.0               6              -4.7           about 33
-==========  ==================  =============  =============  ==========
+3 Late registers
+================
 
-3 Arrivals after legal placement
-================================
+With the tile views taken from the tile's clock tree database (outline
+144.16 x 104.16 um, die 660.64 x 232.32 um), the top's own registers spread
+over 129 ps at SS. The latest ones stood at the middle of the die, in the
+horizontal channel, but the tree builder had hung them on a leaf at x = 79 um
+and repaired the long net with buffers:
 
-The arrivals at registers after the tree are listed below. The tiles' window
-is the pin arrival plus the tile's minimum and maximum insertion delay.
+::
 
-==========  ======  ==================  ==================  ==========
-Clock       Corner  Top (ps)            Tiles (ps)          Span (ps)
-==========  ======  ==================  ==================  ==========
-clk         SS      854 .. 986, 881     798 .. 944, 871     188
-clk         FF      490 .. 586, 517     458 .. 520, 489     128
-ring_clk    SS      639 .. 725, 660     642 .. 668, 655     85
-ring_clk    FF      359 .. 437, 379     373 .. 388, 380     78
-==========  ======  ==================  ==================  ==========
+  u_ring_master/u_node/u_sync_ring_reset/stage1$_DFF_P_/CLK   788.6 ps
+    net3251 <- wire3252 (BUFx12f) <- max_length3253 (BUFx16f)
+            <- clkbuf_4_7__f_clk_regs at (78.6, 118.5)
+  u_barrier/bar_arrived[4]$_SDFF_PN0_/CLK                     781.8 ps
+  u_reset/tile_rst_n[1]$_DFF_P_/CLK                           736.1 ps
 
-The tile window alone is 146 ps at SS, because the placed tile has no clock
-tree yet (its view gives 326 to 468 ps of insertion). Of the top's own
-registers, 3,100 lie between 855 and 935 ps, with one outlier: the first
-stage of ``u_ring_master/u_node/u_sync_ring_reset`` at 985 ps, behind a
-buffer that the tree's net repair added. Two ``u_reset/tile_rst_n`` flops in
-the vertical channels come at 934 ps.
+The stage now moves every top register that arrives more than 30 ps after
+its clock's mean to the nearest leaf net behind the same clock gate whose
+registers are near the mean, and removes the buffers left without loads (7
+registers of ``clk`` and 14 of ``ring_clk``).
 
-4 Hold
+4 Results
+=========
+
+The runs are listed below at SS, from placement parasitics. Span is the
+spread over the top's registers and the tiles' window (pin arrival plus the
+tile's minimum and maximum insertion delay) together.
+
+=====================================  =======  =========  ==============  ==============  ========
+Run                                    Buffers  Gap (ps)   Top (ps)        Tiles (ps)      Span ps
+=====================================  =======  =========  ==============  ==============  ========
+Placed-tile views, first-buffer step   3        123.1      725 .. 823      798 .. 944      219
+Placed-tile views, one at a time       7        -5.2       854 .. 986      798 .. 944      188
+Tile CTS views, one at a time          1        41.2       660 .. 789      705 .. 769      129
+Tile CTS views, late registers moved   3        14.1       705 .. 780      722 .. 787      82
+=====================================  =======  =========  ==============  ==============  ========
+
+In the last run ``ring_clk`` took four delay buffers and spans 83 ps, and at
+FF the spans are 63 ps (``clk``) and 80 ps (``ring_clk``). The placed tile's
+view gave 326 to 468 ps of insertion, a window of 142 ps on its own; the tile
+view from its clock tree gives 227 to 287 ps.
+
+5 Hold
 ======
 
-Hold was repaired with a 15 ps margin and the scan enable free. Before the
-repair, 2,909 endpoints were within the margin: 2,200 scan inputs, 483 data
-inputs and 226 scan enables. The scan inputs see the difference of two
-branches of a tree about 880 ps deep with 5% derates on each, and 3,824
-hold buffers were inserted.
+Hold is repaired with a 15 ps margin and the scan enable free. In the placed
+run, 2,909 endpoints were within the margin before repair: 2,200 scan inputs,
+483 data inputs and 226 scan enables. The scan inputs see the difference of
+two branches of a tree about 750 to 880 ps deep with 5% derates on each. The
+database after the last run holds 3,606 hold buffers.
 
-5 Not checked
+6 Not checked
 =============
 
-The balance rests on the placed tile's view and must be run again on the
-routed tile's. The skew across every flop is measured flat by
-``make check-cluster-skew`` only once both levels are routed.
+The tile views were written from the tile's clock tree database with
+placement parasitics, in a scratch folder, because the routed tile's views
+did not exist yet. The balance must be run again on them. The skew over
+every flop is measured flat by ``make check-cluster-skew``.

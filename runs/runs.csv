@@ -2,3 +2,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 00,2026-12-19,tile,place,-2.1,-5.0,,,,34582,,LANES 8; trial outline 142 x 101; no scan; ideal clocks; 54.3% utilization
 01,2026-12-20,tile,place,-723.0,-1232085.5,,,,33774,,scan enable buffered by repair_design alone; stopped in repair_timing
 02,2026-12-20,tile,place,-12.5,-23.7,-2.9,,,33789,4534.2,scan enable tree of its own; ideal clocks; 53.8% utilization
+21,2026-12-20,cluster,cts,-28.5,-141.1,14.1,,,15231,,placed-tile views; own scan enable tree; stale scan_out buffers removed; setup repaired with scan_en at 0
+22,2026-12-20,cluster,place,,,,,,10202,,column pitch rounded down to the M4 grid; middle channels 12.224 to 11.792 um
+03,2026-12-20,tile,cts,-27.4,-89.9,8.3,,,36388,4849.6,trees with SRAM clocks on flop leaves; 1345 hold buffers
+04,2026-12-20,tile,grt,-111.0,-13787.3,10.0,0,,36531,4860.0,no overflow (26.8% usage); setup worse on routed RC; hold repaired only
+23,2026-12-20,cluster,cts,28.0,0.0,14.6,,,15268,,views from the tile clock tree database; trunk and H to the tile pins; late registers moved; clk span 82 ps at SS from the tile view
+05,2026-12-20,tile,grt,-111.0,-13787.3,10.0,0,,36531,4860.0,setup repair on routed RC in a copy; stopped after 32 min without a reported step
+06,2026-12-20,tile,route,,,,,12058,36531,4860.0,detailed route of run 04; 12058 markers after the first pass (48 min on 4 threads); not finished in this session

@@ -16,9 +16,8 @@ report_checks -path_delay max -group_path_count 1 -format end > /dev/null
 set failures 0
 foreach clock {clk ring_clk} {
   set arrivals {}
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "is_clock"] {
-    set cell [get_property [get_property $pin cell] ref_name]
-    if {[string match fakeram* $cell]} continue
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    if {[string match fakeram* [[[$pin instance] cell] name]]} continue
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} { flat_fail "no arrival at [get_full_name $pin]" }

@@ -52,6 +52,90 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ============================================================================
+# Late registers
+# ============================================================================
+
+# The tree builder can hang a few registers on a leaf far away, whose long net its repair then
+# buffers (80 to 100 ps late). Each top register more than 30 ps after its clock's mean is moved
+# to the nearest leaf net behind the same clock gate whose registers sit near the mean, and the
+# buffers left without loads are removed.
+proc tree_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc net_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [lrange [$iterm getAvgXY] 1 2] }
+  }
+  return {}
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set emptied [dict create]
+foreach clock $clocks {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set leaves [dict create]
+  set late   {}
+  dict for {pin corners} $pins {
+    set time  [sta::time_sta_ui [dict get $corners slow]]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    if {$time > $mean + 30.0} {
+      lappend late $iterm
+    } elseif {abs($time - $mean) < 15.0} {
+      dict set leaves [tree_source $net] $net 1
+    }
+  }
+  set moved 0
+  foreach iterm $late {
+    set source [tree_source [$iterm getNet]]
+    if {![dict exists $leaves $source]} continue
+    lassign [$iterm getAvgXY] - x y
+    set best     NULL
+    set distance 1e18
+    foreach net [dict keys [dict get $leaves $source]] {
+      lassign [net_driver_xy $net] leaf_x leaf_y
+      set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$here < $distance} {
+        set best     $net
+        set distance $here
+      }
+    }
+    dict set emptied [[$iterm getNet] getName] 1
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+  puts [format "cluster_cts: %-9s mean %.1f ps, %d of %d late registers moved" $clock $mean $moved [llength $late]]
+}
+
+foreach name [dict keys $emptied] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    set inst   [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} break
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# ============================================================================
 # Trunks
 # ============================================================================
 
@@ -224,7 +308,8 @@ foreach clock $clocks {
       }
     }
   }
-  lassign [[$block findInst ${clock}_root] getLocation] root_x root_y
+  set anchor [$block findInst [file dirname [lindex $loads 0]]]
+  lassign [$anchor getLocation] root_x root_y
   set count 0
   set step  20.0
   while {abs($gap) > $step / 2 && $count < 40} {
