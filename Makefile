@@ -44,6 +44,14 @@ bench:
 -include flow/cluster.mk
 
 # ----------------------------------------------------------------------------
+# Sign-off of every level, tile first, then the project's own scripts
+# ----------------------------------------------------------------------------
+signoff: tile cluster-gds
+	signoff run signoff/tile.toml -j $(THREADS) --out build/signoff/tile
+	signoff run signoff/cluster.toml -j $(THREADS) --out build/signoff/cluster
+	$(MAKE) scan-sim-tile scan-sim-cluster cluster-checks
+
+# ----------------------------------------------------------------------------
 # Layout pictures, committed under doc/images
 # ----------------------------------------------------------------------------
 KIT_LEF   := $(FLOW_HOME)/platforms/asap7/lef
