@@ -9,3 +9,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 23,2026-12-20,cluster,cts,28.0,0.0,14.6,,,15268,,views from the tile clock tree database; trunk and H to the tile pins; late registers moved; clk span 82 ps at SS from the tile view
 05,2026-12-20,tile,grt,-111.0,-13787.3,10.0,0,,36531,4860.0,setup repair on routed RC in a copy; stopped after 32 min without a reported step
 06,2026-12-20,tile,route,,,,,12058,36531,4860.0,detailed route of run 04; 12058 markers after the first pass (48 min on 4 threads); not finished in this session
+24,2026-12-20,cluster,drt,,,,0,6468,15380,,global route without overflow; detailed route iteration 0 left 6468 markers in 49 min; flat pre-route check on tile CTS views: setup -28.7 SS (inside tiles) hold +4.0 FF; skew 98.8 ps SS 71.5 FF

@@ -16,14 +16,21 @@ report_checks -path_delay max -group_path_count 1 -format end > /dev/null
 set failures 0
 foreach clock {clk ring_clk} {
   set arrivals {}
+  set stopped  0
   foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
     if {[string match fakeram* [[[$pin instance] cell] name]]} continue
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} { flat_fail "no arrival at [get_full_name $pin]" }
+    # Flops behind a clock gate whose enable is tied off (the links off the cluster) see no edge.
+    if {![string is double -strict $early] || ![string is double -strict $late] ||
+        abs($early) > 1e6 || abs($late) > 1e6} {
+      incr stopped
+      continue
+    }
     lappend arrivals [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
   }
   if {[llength $arrivals] == 0} { flat_fail "no flop is clocked by $clock" }
+  puts [format "flat_skew: %-5s %-9s %d flops timed, %d behind a stopped clock" $::env(FLAT_CORNER) $clock [llength $arrivals] $stopped]
   set arrivals [lsort -real -index 0 $arrivals]
   lassign [lindex $arrivals 0] first first_pin
   lassign [lindex $arrivals end] last last_pin

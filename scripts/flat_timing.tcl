@@ -8,16 +8,30 @@ source [file join [file dirname [info script]] flat_load.tcl]
 # Annotation
 # ============================================================================
 
-# Every driven net must carry parasitics from a SPEF, or the figures below mean nothing.
+# Every driven net must carry parasitics from a SPEF, or the figures below mean nothing. Outputs
+# that drive no load, such as the tree's dummy loads, have no net to annotate.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   flat_fail "unparsed annotation report: $annotation"
 }
-puts "flat_timing: $unannotated unannotated drivers"
-if {$unannotated > 0} {
-  report_parasitic_annotation -report_unannotated
+set unannotated {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  if {[catch {get_nets -of_objects [get_pins $name]} nets]} {
+    lappend unannotated $name
+    continue
+  }
+  if {[llength $nets] == 0} continue
+  if {[llength [get_pins -of_objects $nets -filter "direction == input"]] > 0 ||
+      [llength [get_ports -quiet -of_objects $nets]] > 0} {
+    lappend unannotated $name
+  }
+}
+puts "flat_timing: [llength $unannotated] unannotated drivers with loads, of $listed listed"
+foreach name [lrange $unannotated 0 19] {
+  puts "flat_timing: unannotated $name"
 }
 
 # ============================================================================
@@ -35,8 +49,8 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -dig
 puts [format "flat_timing: %-5s setup wns %9.1f ps  tns %11.1f ps  hold wns %9.1f ps  tns %11.1f ps" \
   $::env(FLAT_CORNER) $setup_wns $setup_tns $hold_wns $hold_tns]
 set failures 0
-if {$unannotated > 0} {
-  puts "flat_timing: FAIL $unannotated drivers without parasitics"
+if {[llength $unannotated] > 0} {
+  puts "flat_timing: FAIL [llength $unannotated] drivers without parasitics"
   incr failures
 }
 if {$setup_wns < 0} {

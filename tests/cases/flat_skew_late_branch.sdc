@@ -1,8 +1,9 @@
 # ============================================================================
-# flat_skew_late_branch.sdc : east leaf of the clk trunk 150 ps late
+# flat_skew_late_branch.sdc : east leaf of the clk trunk made late
 # ============================================================================
 
-# The leaf buffer of column 3 clocks two tiles, whose flops then arrive 150 ps after the rest.
-set leaves [lsort -dictionary [get_full_name [get_cells clk_trunk_2_*]]]
+# The leaf buffer of column 3 clocks two tiles. An extra 150 fF on its output net makes their
+# flops arrive well after the rest.
+set leaves [lsort -dictionary [lmap cell [get_cells clk_trunk_2_*] { get_full_name $cell }]]
 set leaf   [lindex $leaves end]
-set_annotated_delay -cell -from [get_pins $leaf/A] -to [get_pins $leaf/Y] 150.0
+set_load 150.0 [get_nets -of_objects [get_pins $leaf/Y]]
