@@ -352,7 +352,13 @@ its credits stop and the router output backs up. The send engine reads words
 from a buffer and sends them as a packet to the router's L input, with one
 idle cycle after the head while the first word is read. The buffer manager
 makes at most one bank access per cycle, in round robin between the two
-receive engines and the send engine.
+receive engines and the send engine. A write to ``BUF_CFG``, ``BUF_PUSH`` or
+``BUF_POP`` is held in an update stage and changes the buffer in the next
+cycle; an engine that would access that buffer in that cycle waits. The
+register sequencer leaves two idle cycles after each access, so any later
+register read returns the updated value. The stage was added after run 04,
+whose worst setup path ran from the register bus address into the position
+arithmetic.
 
 3.7 Core
 --------

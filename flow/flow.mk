@@ -90,7 +90,8 @@ build/tile/3_place.odb: build/tile/2_floorplan.odb flow/scripts/place.tcl flow/s
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/tile.sdc FLOW_REPORTS=build/tile FLOW_DENSITY=0.60 $(TILE_SCAN) \
 	  $(OPENROAD) -log build/tile/3_place.log flow/scripts/place.tcl
 
-TILE_STAGE = FLOW_SDC=constraints/tile.sdc FLOW_REPORTS=build/tile FLOW_HOLD_MARGIN=10 FLOW_LAYER_ADJUSTMENT=0.25
+TILE_STAGE = FLOW_SDC=constraints/tile.sdc FLOW_REPORTS=build/tile FLOW_HOLD_MARGIN=10 FLOW_LAYER_ADJUSTMENT=0.25 \
+             FLOW_CLOCK_SPAN=40
 
 build/tile/4_cts.odb: build/tile/3_place.odb flow/scripts/cts.tcl flow/scripts/report_stage.tcl constraints/tile.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/4_cts.log flow/scripts/cts.tcl

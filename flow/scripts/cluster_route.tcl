@@ -38,6 +38,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file ${reports}_congestion_incremental.rpt
 check_placement -verbose
 global_connect
+# Saved so that detailed routing can restart without the global route and its repair.
+write_db ${reports}_grt.odb
 
 # ============================================================================
 # Detailed routing

@@ -84,6 +84,84 @@ foreach {pin root} $sram_clocks {
 }
 
 # ============================================================================
+# Spread leaves
+# ============================================================================
+
+# Some gated branches reach registers across the whole tile (the west input FIFO's entries span
+# 120 um), and their far pins broke the 60 ps clock slew at the typical corner (run 04). Each leaf
+# net of the trees whose sinks span more than FLOW_CLOCK_SPAN um is split in two along its long
+# side, with a buffer at the centre of each half, until none does.
+proc split_spread_clock_nets {limit master_name} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set added  0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      # Only leaf nets count, whose loads are registers, macros, clock gates and the tree's dummy
+      # loads (an inverter or buffer that drives nothing, left where it is).
+      set driver ""
+      set sinks {}
+      set leaf 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          if {[[$inst findITerm Y] getNet] ne "NULL"} { set leaf 0 }
+          continue
+        }
+        lappend sinks $iterm
+      }
+      if {!$leaf || $driver eq "" || [llength $sinks] < 2} continue
+      set points {}
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+      }
+      set xs [lmap p $points {lindex $p 1}]
+      set ys [lmap p $points {lindex $p 2}]
+      set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {max($width, $height) <= $limit * $dbu} continue
+      set axis [expr {$width >= $height ? 1 : 2}]
+      set points [lsort -integer -index $axis $points]
+      set half [expr {[llength $points] / 2}]
+      foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+        set name "clock_split_$added"
+        if {[$block findInst $name] ne "NULL"} { error "split_spread_clock_nets: $name exists" }
+        set inst [odb::dbInst_create $block $master $name]
+        set out  [odb::dbNet_create $block "${name}_net"]
+        $out setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $out
+        set sx 0
+        set sy 0
+        foreach point $group {
+          lassign $point iterm x y
+          $iterm disconnect
+          $iterm connect $out
+          incr sx $x
+          incr sy $y
+        }
+        $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        $inst setPlacementStatus PLACED
+        incr added
+      }
+      incr split
+    }
+    if {$split == 0} break
+  }
+  puts "split_spread_clock_nets: $added buffers added"
+}
+
+split_spread_clock_nets $::env(FLOW_CLOCK_SPAN) BUFx4_ASAP7_75t_L
+
+# ============================================================================
 # Constraints after the tree
 # ============================================================================
 

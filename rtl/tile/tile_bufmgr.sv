@@ -190,7 +190,8 @@ module tile_bufmgr (
   // ==========================================================================
 
   // A requester whose buffer is being configured, pushed or popped in this
-  // cycle waits, so each buffer sees at most one update per cycle.
+  // cycle (the update stage below) waits, so each buffer sees at most one
+  // update per cycle.
   logic       reg_touch;
   logic [2:0] eligible;
   logic [1:0] last_served;
@@ -200,11 +201,11 @@ module tile_bufmgr (
   logic [8:0] access_position;
   logic [8:0] access_next;
 
-  assign reg_touch = cfg_write | push_write | pop_write;
+  assign reg_touch = update_cfg | update_push | update_pop;
 
-  assign eligible[0] = l_word_valid & ~full[l_word_buffer] & ~(reg_touch & reg_buffer == l_word_buffer);
-  assign eligible[1] = v_word_valid & ~full[v_word_buffer] & ~(reg_touch & reg_buffer == v_word_buffer);
-  assign eligible[2] = send_request & ~empty[send_buffer] & ~(reg_touch & reg_buffer == send_buffer);
+  assign eligible[0] = l_word_valid & ~full[l_word_buffer] & ~(reg_touch & update_buffer == l_word_buffer);
+  assign eligible[1] = v_word_valid & ~full[v_word_buffer] & ~(reg_touch & update_buffer == v_word_buffer);
+  assign eligible[2] = send_request & ~empty[send_buffer] & ~(reg_touch & update_buffer == send_buffer);
 
   always_comb begin
     chosen = 2'd0;
@@ -266,22 +267,60 @@ module tile_bufmgr (
   assign send_taken   = bm_gnt & (chosen == 2'd2);
 
   // ==========================================================================
+  // Update stage
+  // ==========================================================================
+
+  // CFG, PUSH and POP writes are decoded and held for one cycle and applied in
+  // the next, so that the register bus address does not reach the position
+  // and count arithmetic in the same cycle (the run 04 setup path). The
+  // register sequencer leaves two idle cycles after each access, so a read
+  // that follows a write always sees the update.
+  logic        update_cfg;
+  logic        update_push;
+  logic        update_pop;
+  logic [2:0]  update_buffer;
+  logic [9:0]  update_low;
+  logic [9:0]  update_size;
+  logic [8:0]  update_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_cfg  <= 1'b0;
+      update_push <= 1'b0;
+      update_pop  <= 1'b0;
+    end else begin
+      update_cfg  <= cfg_write;
+      update_push <= push_write;
+      update_pop  <= pop_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_write | push_write | pop_write) begin
+      update_buffer <= reg_buffer;
+      update_low    <= reg_wdata[9:0];
+      update_size   <= reg_wdata[25:16];
+      update_last   <= reg_wdata[8:0] + reg_wdata[24:16] - 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Push and pop
   // ==========================================================================
 
   logic [9:0]  step;
-  logic [9:0]  step_size;
+  logic [8:0]  step_size;
   logic [8:0]  step_position;
   logic [9:0]  step_sum;
   logic [8:0]  step_wrapped;
   logic [8:0]  step_result;
 
-  assign step          = reg_wdata[9:0];
-  assign step_size     = size[reg_buffer];
-  assign step_position = push_write ? write_position[reg_buffer] : read_position[reg_buffer];
+  assign step          = update_low;
+  assign step_size     = size[update_buffer][8:0];
+  assign step_position = update_push ? write_position[update_buffer] : read_position[update_buffer];
   assign step_sum      = {1'b0, step_position} + step;
-  assign step_wrapped  = step_sum[8:0] - step_size[8:0];
-  assign step_result   = (step_sum > {1'b0, last[reg_buffer]}) ? step_wrapped : step_sum[8:0];
+  assign step_wrapped  = step_sum[8:0] - step_size;
+  assign step_result   = (step_sum > {1'b0, last[update_buffer]}) ? step_wrapped : step_sum[8:0];
 
   // ==========================================================================
   // Per-buffer update
@@ -291,9 +330,9 @@ module tile_bufmgr (
   logic [9:0] cfg_size;
   logic [8:0] cfg_last;
 
-  assign cfg_base = reg_wdata[9:0];
-  assign cfg_size = reg_wdata[25:16];
-  assign cfg_last = cfg_base[8:0] + cfg_size[8:0] - 1'b1;
+  assign cfg_base = update_low;
+  assign cfg_size = update_size;
+  assign cfg_last = update_last;
 
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
 
@@ -301,7 +340,7 @@ module tile_bufmgr (
     logic touched;
 
     assign selected = bm_gnt & (access_buffer == 3'(b));
-    assign touched  = reg_buffer == 3'(b);
+    assign touched  = update_buffer == 3'(b);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -311,17 +350,17 @@ module tile_bufmgr (
         write_position[b] <= '0;
         read_position[b]  <= '0;
         count[b]          <= '0;
-      end else if (cfg_write && touched) begin
+      end else if (update_cfg && touched) begin
         base[b]           <= cfg_base;
         size[b]           <= cfg_size;
         last[b]           <= cfg_last;
         write_position[b] <= cfg_base[8:0];
         read_position[b]  <= cfg_base[8:0];
         count[b]          <= '0;
-      end else if (push_write && touched) begin
+      end else if (update_push && touched) begin
         write_position[b] <= step_result;
         count[b]          <= count[b] + step;
-      end else if (pop_write && touched) begin
+      end else if (update_pop && touched) begin
         read_position[b]  <= step_result;
         count[b]          <= count[b] - step;
       end else if (selected && bm_we) begin
@@ -341,10 +380,12 @@ module tile_bufmgr (
 
   logic [31:0] read_value;
   logic [9:0]  reg_base;
+  logic [9:0]  reg_size;
   logic [8:0]  read_offset;
   logic [8:0]  write_offset;
 
   assign reg_base     = base[reg_buffer];
+  assign reg_size     = size[reg_buffer];
   assign read_offset  = read_position[reg_buffer] - reg_base[8:0];
   assign write_offset = write_position[reg_buffer] - reg_base[8:0];
 
@@ -354,7 +395,7 @@ module tile_bufmgr (
       if (reg_addr[11:7] == 5'h01)
         read_value = 32'(stream_map[reg_addr[6:2]]);
       case (group)
-        GROUP_CFG:   read_value = {6'd0, step_size, 6'd0, reg_base};
+        GROUP_CFG:   read_value = {6'd0, reg_size, 6'd0, reg_base};
         GROUP_COUNT: read_value = 32'(count[reg_buffer]);
         GROUP_RPTR:  read_value = 32'(read_offset);
         GROUP_WPTR:  read_value = 32'(write_offset);
