@@ -15,8 +15,8 @@ all: place
 ci: ci-function ci-flow early
 
 ci-function:
-	signoff run signoff/tile.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/tile.ci
-	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/cluster.ci
+	signoff run signoff/tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/tile.ci
+	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/cluster.ci
 
 ci-flow: tile-place tile-check-place tile-check-floorplan check-place-bad check-floorplan-bad scan-sim-selftest
 

@@ -41,7 +41,8 @@
       "+test=egress_order",
       "+test=buffer_full",
       "+test=core",
-      "+test=units"
+      "+test=units",
+      "+test=vertical"
     ]
   },
   "spec": "doc/specification.rst",

@@ -709,6 +709,14 @@ an access offered in the first cycle after the reset ends. A ``rst_n`` pulse
 of one cycle at the tile is among them. Each counterexample of the models
 becomes a bench case.
 
+Mutants that survive the benches get a better test. The cluster testbench's
+``vertical`` run sends streams up and down the columns into the V receive
+engines of tiles 2, 3 and 6, fills a V buffer until the mesh stalls and then
+drains it, and holds ingress at 100% while a MAC burst reads bank W. Three of
+its checks depend on timing rather than data alone: the ring latency lets the
+stream overlap the burst, a ring write lands inside a burst's W1 part, and a
+``rst_n`` pulse falls at a set place against the ``ring_clk`` edge.
+
 9.2 Figures
 -----------
 
@@ -818,7 +826,7 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
 netlists, coverage and mutants, equivalence, clock-domain crossings, timing
 in both modes at both corners, port budgets, electrical rules, the layout, the
 power grid, IR drop, DRC and LVS. CI runs ``signoff run --only
-lock,design,bench`` and ``signoff run --early`` on each level, and the flow
+lock,design,bench,coverage,mutants`` and ``signoff run --early`` on each level, and the flow
 through global placement. ``make signoff`` rebuilds all levels to GDS and
 runs everything, outside CI.
 

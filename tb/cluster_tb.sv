@@ -836,6 +836,27 @@ class cluster_bench;
     cluster_expect(CREG_BAR_MASK, 32'hA5);
     cluster_expect(CREG_STATUS, 32'h0);
     for (int t = 0; t < TILES; t++) status_expect_model(t);
+
+    // rst_n pulse inside a ring reset, one write to (1,1) after both resets. The request
+    // toggle of its node returns to 0 only after rst_n has risen again, and the clk side
+    // must follow it without performing the write a second time.
+    reset_both();
+    tile_write(5, reg_route(LOST_STREAM), {28'h0, MASK_E | MASK_L});
+    @(posedge vif.ring_clk);
+    #2.1;
+    vif.ring_rst_n = 1'b0;
+    wait_ring_cycles(6);
+    #1.0;
+    vif.rst_n = 1'b0;
+    #8.2;
+    vif.rst_n = 1'b1;
+    model.reset_clk_domain();
+    wait_ring_cycles(8);
+    #1.1;
+    vif.ring_rst_n = 1'b1;
+    wait_ring_cycles(10);
+    tile_expect(5, reg_route(LOST_STREAM), 32'h0);
+    cluster_expect(CREG_BAR_MASK, 32'h0);
   endtask
 
   // ==========================================================================
@@ -974,6 +995,115 @@ class cluster_bench;
     end
     shared_word_expect(0, 1, 3);
     shared_word_expect(7, 1, PACKETS * 64 - 1);
+  endtask
+
+  // ==========================================================================
+  // Vertical hops through one tile each, with gaps, a full V buffer and a MAC
+  // ==========================================================================
+  task test_vertical();
+    localparam int STREAM_DOWN = 2;    // (0,2) S to (1,2) V
+    localparam int STREAM_UP   = 17;   // (1,2) N to (0,2) V, in a gapped worm
+    localparam int STREAM_FILL = 18;   // (1,3) N to (0,3) V, into a small buffer
+    localparam int STREAM_PAIR = 19;   // both rows into one bank W buffer of (0,3)
+    localparam int FILL_SIZE   = 64;
+    localparam int FILL_TILE   = 3;
+    int  held_ingress;
+    real pct;
+
+    reset_both();
+    source_gap_percent = 25;
+    tile_write(0, REG_OUT_EN, {28'h0, MASK_E});
+    tile_write(1, REG_OUT_EN, {28'h0, MASK_E});
+    tile_write(2, REG_OUT_EN, {28'h0, MASK_E | MASK_S | MASK_L});
+    tile_write(3, REG_OUT_EN, {28'h0, MASK_L});
+    tile_write(4, REG_OUT_EN, {28'h0, MASK_E});
+    tile_write(5, REG_OUT_EN, {28'h0, MASK_E});
+    tile_write(6, REG_OUT_EN, {28'h0, MASK_E | MASK_N | MASK_L});
+    tile_write(7, REG_OUT_EN, {28'h0, MASK_N});
+
+    // Row 0 down through (0,2) into the V engine of (1,2), whose entry holds only L, so no
+    // turn error. Row 1 is dropped at its first tile.
+    tile_write(0, reg_route(STREAM_DOWN), {28'h0, MASK_E});
+    tile_write(1, reg_route(STREAM_DOWN), {28'h0, MASK_E});
+    tile_write(2, reg_route(STREAM_DOWN), {28'h0, MASK_S});
+    tile_write(6, reg_route(STREAM_DOWN), {28'h0, MASK_L});
+    tile_write(6, reg_stream_map(STREAM_DOWN), 32'h8);
+    tile_write(6, reg_buf_cfg(0), buf_cfg_value(0, 256));
+
+    // Row 1 up through (1,2) into the V engine of (0,2); row 0 is dropped.
+    tile_write(4, reg_route(STREAM_UP), {28'h0, MASK_E});
+    tile_write(5, reg_route(STREAM_UP), {28'h0, MASK_E});
+    tile_write(6, reg_route(STREAM_UP), {28'h0, MASK_N});
+    tile_write(2, reg_route(STREAM_UP), {28'h0, MASK_L});
+    tile_write(2, reg_stream_map(STREAM_UP), 32'h9);
+    tile_write(2, reg_buf_cfg(1), buf_cfg_value('h100, 256));
+
+    for (int p = 0; p < 2; p++) queue_packet(STREAM_DOWN, PACKET_BEATS);
+    for (int p = 0; p < 3; p++) queue_packet(STREAM_UP, PACKET_BEATS);
+    source_enable = 1'b1;
+    wait_traffic_done();
+    status_expect_model(2);
+    status_expect_model(6);
+    tile_expect_model(6, reg_buf_count(0));
+    tile_expect_model(2, reg_buf_count(1));
+    buffer_word_expect(6, 0, ENGINE_V, 0);
+    buffer_word_expect(6, 0, ENGINE_V, 63);
+    buffer_word_expect(2, 1, ENGINE_V, 1);
+    buffer_word_expect(2, 1, ENGINE_V, 40);
+    buffer_word_expect(2, 1, ENGINE_V, 95);
+
+    // A full V buffer in (0,3) stops its engine with a word waiting; after POP the words
+    // that were held back come out in order.
+    tile_write(4, reg_route(STREAM_FILL), {28'h0, MASK_E});
+    tile_write(5, reg_route(STREAM_FILL), {28'h0, MASK_E});
+    tile_write(6, reg_route(STREAM_FILL), {28'h0, MASK_E});
+    tile_write(7, reg_route(STREAM_FILL), {28'h0, MASK_N});
+    tile_write(FILL_TILE, reg_route(STREAM_FILL), {28'h0, MASK_L});
+    tile_write(FILL_TILE, reg_stream_map(STREAM_FILL), 32'hA);
+    tile_write(FILL_TILE, reg_buf_cfg(2), buf_cfg_value(0, FILL_SIZE));
+    for (int p = 0; p < 3; p++) queue_packet(STREAM_FILL, PACKET_BEATS);
+    wait_cycles(4 * 3 * PACKET_BEATS);
+    held_ingress = ingress_count;
+    wait_cycles(200);
+    if (ingress_count != held_ingress) fail("mesh did not stall on a full V buffer");
+    tile_expect(FILL_TILE, reg_buf_count(2), FILL_SIZE);
+    tile_write(FILL_TILE, reg_buf_pop(2), FILL_SIZE);
+    wait_traffic_done();
+    tile_expect_model(FILL_TILE, reg_buf_count(2));
+    buffer_word_expect(FILL_TILE, 2, ENGINE_V, FILL_SIZE);
+    buffer_word_expect(FILL_TILE, 2, ENGINE_V, FILL_SIZE + 1);
+    buffer_word_expect(FILL_TILE, 2, ENGINE_V, FILL_SIZE + 2);
+    buffer_word_expect(FILL_TILE, 2, ENGINE_V, 3 * 32 - 1);
+
+    // Both engines of (0,3) fill macro W0 at full rate while its MAC reads A0 and W1 only.
+    // W0 is then neither reserved nor read, so the ingress must not slow down.
+    for (int c = 0; c < COLUMNS - 1; c++) begin
+      tile_write(tile_index(0, c), reg_route(STREAM_PAIR), {28'h0, MASK_E});
+      tile_write(tile_index(1, c), reg_route(STREAM_PAIR), {28'h0, MASK_E});
+    end
+    tile_write(7, reg_route(STREAM_PAIR), {28'h0, MASK_N});
+    tile_write(FILL_TILE, reg_route(STREAM_PAIR), {28'h0, MASK_L});
+    tile_write(FILL_TILE, reg_stream_map(STREAM_PAIR), 32'hB);
+    tile_write(FILL_TILE, reg_buf_cfg(3), buf_cfg_value(512, 256));
+    tile_write(FILL_TILE, REG_MAC_A, 0);
+    tile_write(FILL_TILE, REG_MAC_W, 256);
+    tile_write(FILL_TILE, REG_MAC_LEN, 256);
+    tile_write(FILL_TILE, REG_MAC_OUT, 32'h0);
+    source_gap_percent = 0;
+    ingress_cycles.delete();
+    for (int p = 0; p < 4; p++) queue_packet(STREAM_PAIR, PACKET_BEATS);
+    source_enable = 1'b0;
+    tile_write(FILL_TILE, REG_MAC_CTRL, 32'h3);
+    source_enable = 1'b1;
+    wait_traffic_done();
+    pct = beats_pct("ingress", ingress_cycles, 4 * PACKET_BEATS);
+    note($sformatf("both engines into W0 beside a MAC burst on W1: ingress %0.2f%% of cycles", pct));
+    if (pct < 100.0) fail($sformatf("both engines into W0 beside a MAC burst: ingress %0.2f%%", pct));
+    mac_wait(FILL_TILE);
+    tile_expect_model(FILL_TILE, reg_buf_count(3));
+    shared_word_expect(FILL_TILE, 3, 0);
+    shared_word_expect(FILL_TILE, 3, 255);
+    for (int t = 0; t < TILES; t++) status_expect_model(t);
   endtask
 
   // ==========================================================================
@@ -1339,6 +1469,31 @@ class cluster_bench;
     tile_expect(FAULT_TILE, REG_CTRL, 32'h1);
     tile_expect(FAULT_TILE, reg_imem(1), tile_model_pkg::rv_lw(3, 2, 2));
 
+    // Run cleared while a store of (1,0) waits for the burst that its program started over
+    // every macro. The store completes once, and the restart performs only the new program.
+    tile_write(4, REG_CTRL, 32'h0);
+    tile_write(4, reg_imem(0), tile_model_pkg::rv_lui(1, 20'h10002));
+    tile_write(4, reg_imem(1), tile_model_pkg::rv_addi(1, 1, -512));
+    tile_write(4, reg_imem(2), tile_model_pkg::rv_addi(2, 0, 'h123));
+    tile_write(4, reg_imem(3), tile_model_pkg::rv_lui(14, 20'h20000));
+    tile_write(4, reg_imem(4), tile_model_pkg::rv_addi(5, 0, 3));
+    tile_write(4, reg_imem(5), tile_model_pkg::rv_sw(5, 14, 'h414));
+    for (int k = 6; k < 9; k++) tile_write(4, reg_imem(k), tile_model_pkg::rv_sw(2, 1, 40));
+    tile_write(4, reg_imem(9), tile_model_pkg::rv_ebreak());
+    tile_write(4, REG_MAC_A, 0);
+    tile_write(4, REG_MAC_W, 0);
+    tile_write(4, REG_MAC_LEN, 512);
+    tile_write(4, REG_MAC_OUT, 32'h0);
+    tile_write(4, REG_CTRL, 32'h1);
+    tile_write(4, REG_CTRL, 32'h0);
+    mac_wait(4);
+    tile_expect(4, REG_BANK_W + 16'(8 * 453), 32'h123);
+    tile_write(4, REG_BANK_W + 16'(8 * 453), 32'h5A5A_0001);
+    tile_write(4, reg_imem(0), tile_model_pkg::rv_ebreak());
+    tile_write(4, REG_CTRL, 32'h1);
+    tile_expect(4, REG_STATUS, 32'h1, 32'h3);
+    tile_expect(4, REG_BANK_W + 16'(8 * 453), 32'h5A5A_0001);
+
     // Unlisted tile register from the core
     tile_write(FAULT_TILE, REG_CTRL, 32'h0);
     tile_write(FAULT_TILE, reg_imem(0), tile_model_pkg::rv_lui(2, 20'h20000));
@@ -1581,6 +1736,27 @@ class cluster_bench;
       tile_expect(t, REG_BANK_W + 16'(8 * 250), 32'h0000_0041);
     end
 
+    // A W range that wraps from W1 into W0 reserves W0 from the start, also with a result
+    // word elsewhere. A write to W0 word 100 during the W1 part waits, so the burst still
+    // reads the old word there.
+    begin
+      logic [31:0] first_acc;
+      tile_write(3, REG_BANK_A + 16'(8 * 352), 32'h0000_0007);
+      tile_write(3, REG_BANK_W + 16'(8 * 100), 32'h0000_0002);
+      tile_write(3, REG_MAC_A, 0);
+      tile_write(3, REG_MAC_W, 260);
+      tile_write(3, REG_MAC_LEN, 400);
+      tile_write(3, REG_MAC_OUT, 32'h1_0000 | 32'd450);
+      tile_write(3, REG_MAC_CTRL, 32'h3);
+      mac_wait(3);
+      tile_read(3, REG_MAC_ACC, first_acc);
+      tile_write(3, REG_MAC_CTRL, 32'h3);
+      tile_write(3, REG_BANK_W + 16'(8 * 100), 32'h0000_0041);
+      mac_wait(3);
+      tile_expect(3, REG_MAC_ACC, first_acc);
+      tile_expect(3, REG_BANK_W + 16'(8 * 100), 32'h0000_0041);
+    end
+
     // Every buffer count of every tile
     for (int t = 0; t < TILES; t++)
       for (int b = 0; b < BUFFERS; b++) tile_expect_model(t, reg_buf_count(b));
@@ -1604,6 +1780,7 @@ class cluster_bench;
       "reset_ring":   test_reset_ring();
       "barrier":      test_barrier();
       "crossing":     test_crossing();
+      "vertical":     test_vertical();
       "egress_order": test_egress_order();
       "buffer_full":  test_buffer_full();
       "core":         test_core();
