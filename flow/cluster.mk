@@ -15,7 +15,7 @@ CLUSTER_LIBRARIES     = FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS) $(CLUSTER_TILE_VIEWS)/
                         FLOW_FAST_LIBS="$(FLOW_FAST_LIBS) $(CLUSTER_TILE_VIEWS)/tile_fast.lib" \
                         FLOW_TYPICAL_LIBS="$(FLOW_TYPICAL_LIBS) $(CLUSTER_TILE_VIEWS)/tile_typical.lib"
 
-.PHONY: cluster-scan cluster-cts cluster-route cluster-final cluster-gds cluster-picture scan-sim-cluster
+.PHONY: cluster-scan cluster-cts cluster-route cluster-eco cluster-final cluster-gds cluster-picture scan-sim-cluster
 
 # ============================================================================
 # Scan
@@ -43,7 +43,7 @@ scan-sim-cluster: build/cluster/6_final.v build/cluster/scan_chains.rpt $(CLUSTE
 cluster-cts: build/cluster/5_cts.odb
 
 build/cluster/5_cts.odb: build/cluster/4_scan.odb $(CLUSTER_TILE_VIEWS)/tile_slow.lib $(CLUSTER_TILE_VIEWS)/tile_fast.lib \
-                         flow/scripts/cluster_cts.tcl constraints/cluster.sdc
+                         flow/scripts/cluster_cts.tcl flow/scripts/cluster_balance.tcl constraints/cluster.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  FLOW_TILE_LIB_SLOW=$(CLUSTER_TILE_VIEWS)/tile_slow.lib FLOW_TILE_LIB_FAST=$(CLUSTER_TILE_VIEWS)/tile_fast.lib \
 	  $(CLUSTER_OPENROAD) -log build/cluster/5_cts.log flow/scripts/cluster_cts.tcl
@@ -53,6 +53,7 @@ build/cluster/5_cts.odb: build/cluster/4_scan.odb $(CLUSTER_TILE_VIEWS)/tile_slo
 # ============================================================================
 
 cluster-route: build/cluster/6_route.odb
+cluster-eco: build/cluster/6_eco.odb
 cluster-final: build/cluster/6_final.odb
 cluster-gds: build/cluster/6_final.gds
 cluster-picture: build/cluster/cluster.png
@@ -61,7 +62,18 @@ build/cluster/6_route.odb: build/cluster/5_cts.odb flow/scripts/cluster_route.tc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_route.log flow/scripts/cluster_route.tcl
 
-build/cluster/6_final.odb: build/cluster/6_route.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
+# The routed top is balanced again against the final tile views, and its last setup and hold
+# misses are repaired on routed parasitics.
+build/cluster/6_eco.odb: build/cluster/6_route.odb flow/scripts/eco.tcl flow/scripts/cluster_eco_balance.tcl \
+                         flow/scripts/cluster_balance.tcl $(CLUSTER_TILE_VIEWS)/tile_slow.lib \
+                         $(CLUSTER_TILE_VIEWS)/tile_fast.lib constraints/cluster.sdc
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc FLOW_REPORTS=build/cluster $(CLUSTER_LIBRARIES) \
+	  FLOW_TILE_LIB_SLOW=$(CLUSTER_TILE_VIEWS)/tile_slow.lib FLOW_TILE_LIB_FAST=$(CLUSTER_TILE_VIEWS)/tile_fast.lib \
+	  FLOW_ECO_HOOK=flow/scripts/cluster_eco_balance.tcl FLOW_SETUP_LOW=scan_en FLOW_SETUP_MARGIN=10 \
+	  FLOW_HOLD_MARGIN=15 FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 \
+	  $(CLUSTER_OPENROAD) -log build/cluster/6_eco.log flow/scripts/eco.tcl
+
+build/cluster/6_final.odb: build/cluster/6_eco.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_final.log flow/scripts/cluster_final.tcl
 

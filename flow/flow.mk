@@ -44,7 +44,7 @@ ORFS            = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_
                   DONT_USE_CELLS="$(DONT_USE_SYNTH)"
 OPENROAD        = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place tile tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final \
+.PHONY: synth floorplan place tile tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final \
         tile-gds tile-views scan-sim-tile scan-sim-selftest cluster-synth cluster-floorplan cluster-place
 
 synth: tile-synth cluster-synth
@@ -61,6 +61,7 @@ tile-place: build/tile/3_place.odb
 tile-cts: build/tile/4_cts.odb
 tile-grt: build/tile/5_1_grt.odb
 tile-route: build/tile/5_route.odb
+tile-eco: build/tile/5_3_eco.odb
 tile-final: build/tile/6_final.odb
 tile-gds: build/tile/6_final.gds build/tile/tile.png
 tile-views: build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_fast.lib build/tile/tile_typical.lib
@@ -91,7 +92,7 @@ build/tile/3_place.odb: build/tile/2_floorplan.odb flow/scripts/place.tcl flow/s
 	  $(OPENROAD) -log build/tile/3_place.log flow/scripts/place.tcl
 
 TILE_STAGE = FLOW_SDC=constraints/tile.sdc FLOW_REPORTS=build/tile FLOW_HOLD_MARGIN=10 FLOW_LAYER_ADJUSTMENT=0.25 \
-             FLOW_CLOCK_SPAN=40
+             FLOW_CLOCK_SPAN=40 FLOW_GATE_LATE=20 FLOW_GATE_REACH=60
 
 build/tile/4_cts.odb: build/tile/3_place.odb flow/scripts/cts.tcl flow/scripts/report_stage.tcl constraints/tile.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/4_cts.log flow/scripts/cts.tcl
@@ -102,7 +103,13 @@ build/tile/5_1_grt.odb: build/tile/4_cts.odb flow/scripts/global_route.tcl
 build/tile/5_route.odb: build/tile/5_1_grt.odb flow/scripts/detail_route.tcl
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/5_2_route.log flow/scripts/detail_route.tcl
 
-build/tile/6_final.odb: build/tile/5_route.odb flow/scripts/final.tcl
+# The last setup and hold misses are repaired on routed parasitics, and only the nets that the
+# repair touched are routed again.
+build/tile/5_3_eco.odb: build/tile/5_route.odb flow/scripts/eco.tcl flow/scripts/report_stage.tcl
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) FLOW_SETUP_MARGIN=10 FLOW_SIGNAL_LAYERS=M2-M6 \
+	  FLOW_CLOCK_LAYERS=M4-M6 $(OPENROAD) -log build/tile/5_3_eco.log flow/scripts/eco.tcl
+
+build/tile/6_final.odb: build/tile/5_3_eco.odb flow/scripts/final.tcl
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/6_final.log flow/scripts/final.tcl
 
 build/tile/6_final.def build/tile/6_final.v build/tile/6_final.spef: build/tile/6_final.odb

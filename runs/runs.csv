@@ -10,3 +10,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 05,2026-12-20,tile,grt,-111.0,-13787.3,10.0,0,,36531,4860.0,setup repair on routed RC in a copy; stopped after 32 min without a reported step
 06,2026-12-20,tile,route,,,,,12058,36531,4860.0,detailed route of run 04; 12058 markers after the first pass (48 min on 4 threads); not finished in this session
 24,2026-12-20,cluster,drt,,,,0,6468,15380,,global route without overflow; detailed route iteration 0 left 6468 markers in 49 min; flat pre-route check on tile CTS views: setup -28.7 SS (inside tiles) hold +4.0 FF; skew 98.8 ps SS 71.5 FF
+07,2026-12-20,tile,place,-2.8,-13.8,-7.7,,,33988,4555.6,buffer manager update stage (commit f6b7fb9); 53.9% utilization; worst path the bank access loop
+08,2026-12-20,tile,cts,-32.8,-429.4,7.6,,,37152,4919.1,leaf clock nets over 40 um split (42 buffers); 1862 hold buffers
+09,2026-12-20,tile,grt,-80.0,-8004.3,10.0,0,,37276,4928.1,launch clocked 102 ps after capture on the worst path; gated branches late; 18 TT clock pins over 60 ps
+10,2026-12-20,tile,grt,-121.5,,10.0,0,,37815,,builder level balancing; gated branches later (294 ps setup skew); dropped

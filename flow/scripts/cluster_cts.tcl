@@ -197,7 +197,6 @@ proc trunk_node {clock columns from_x input level} {
 }
 
 # The port net keeps only a root buffer, which feeds the trunk and the top's tree.
-set top_roots [dict create]
 foreach clock $clocks {
   set port     [$block findBTerm $clock]
   set port_net [$port getNet]
@@ -209,7 +208,6 @@ foreach clock $clocks {
   foreach iterm $loads { $iterm disconnect }
   set root_net [trunk_buffer ${clock}_root $root_x $root_y $port_net]
   foreach iterm $loads { $iterm connect $root_net }
-  dict set top_roots $clock [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 
   set columns [dict create]
   foreach iterm [dict get $tile_pins $clock] {
@@ -224,108 +222,12 @@ foreach clock $clocks {
 # Balance
 # ============================================================================
 
-# A tile's registers see the clock at its pin plus the insertion delay of the tile's own tree,
-# which its Liberty view gives as the clock tree path arcs of the clock pin.
-proc tile_insertion {lib pin} {
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} { set start [string first "pin (\"$pin\")" $text] }
-  if {$start < 0} { error "cluster_cts: $lib has no pin $pin" }
-  set found {}
-  foreach side {min max} {
-    set at [string first "${side}_clock_tree_path" $text $start]
-    if {$at < 0} { error "cluster_cts: $lib gives no ${side}_clock_tree_path for $pin" }
-    if {![regexp {cell_rise\s*\(\s*\w*\s*\)\s*\{\s*values\s*\(\s*"([-0-9.e]+)} [string range $text $at end] -> value]} {
-      error "cluster_cts: unparsed ${side}_clock_tree_path of $pin in $lib"
-    }
-    lappend found $value
-  }
-  return $found
-}
-
-proc pin_arrival {pin clock corner} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  sta::time_sta_ui [dict get $times $clock $corner]
-}
-
-# {top_min top_max top_mean tile_min tile_max tile_mean} in ps at one corner
-proc latencies {clock corner} {
-  global tile_pins insertion
-  estimate_parasitics -placement
-  lassign [::clock_arrival::measure $clock] name pins means
-  set top {}
-  dict for {pin corners} $pins {
-    if {[dict exists $corners $corner]} { lappend top [sta::time_sta_ui [dict get $corners $corner]] }
-  }
-  lassign [dict get $insertion $clock $corner] early late
-  set tile {}
-  foreach iterm [dict get $tile_pins $clock] {
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set arrival [pin_arrival $pin $name $corner]
-    lappend tile [expr {$arrival + $early}] [expr {$arrival + $late}]
-  }
-  set top_mean  [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
-  set tile_mean [expr {[tcl::mathop::+ {*}$tile] / [llength $tile]}]
-  list [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] $top_mean \
-       [tcl::mathfunc::min {*}$tile] [tcl::mathfunc::max {*}$tile] $tile_mean
-}
-
-proc report_latencies {clock} {
-  foreach corner {slow fast} {
-    lassign [latencies $clock $corner] top_min top_max top_mean tile_min tile_max tile_mean
-    set skew [expr {max($top_max, $tile_max) - min($top_min, $tile_min)}]
-    puts [format "cluster_cts: %-9s %-5s top %6.1f .. %6.1f (mean %6.1f)  tiles %6.1f .. %6.1f (mean %6.1f)  skew %6.1f ps" \
-      $clock $corner $top_min $top_max $top_mean $tile_min $tile_max $tile_mean $skew]
-  }
-}
-
+source [file join [file dirname [info script]] cluster_balance.tcl]
 set ::clock_tree_built 1
-set insertion [dict create]
-foreach clock $clocks {
-  foreach corner {slow fast} {
-    set lib $::env(FLOW_TILE_LIB_[string toupper $corner])
-    dict set insertion $clock $corner [tile_insertion $lib $clock]
-  }
-  puts "cluster_cts: tile insertion of $clock (min max, ps): [dict get $insertion $clock]"
-}
-
-# Delay buffers go ahead of whichever side is early: the top's tree, or the trunk's first hop.
-# They are added one at a time until the next one would overshoot.
-set delay_cell BUFx4_ASAP7_75t_R
+read_tile_insertion $clocks
 foreach clock $clocks {
   report_latencies $clock
-  lassign [latencies $clock slow] - - top_mean - - tile_mean
-  set gap [expr {$tile_mean - $top_mean}]
-  if {$gap > 0} {
-    set loads [dict get $top_roots $clock]
-  } else {
-    set loads {}
-    foreach iterm [[$block findNet ${clock}_root_net] getITerms] {
-      if {[string match ${clock}_trunk_* [[$iterm getInst] getName]]} {
-        lappend loads [[$iterm getInst] getName]/A
-      }
-    }
-  }
-  set anchor [$block findInst [file dirname [lindex $loads 0]]]
-  lassign [$anchor getLocation] root_x root_y
-  set count 0
-  set step  20.0
-  while {abs($gap) > $step / 2 && $count < 40} {
-    incr count
-    set x [expr {$root_x / double($dbu) + 1.0 + 1.2 * ($count % 4)}]
-    set y [expr {$root_y / double($dbu) + 0.27 * ($count / 4)}]
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $loads] -location [list $x $y] \
-      -buffer_name ${clock}_delay_$count -net_name ${clock}_delay_${count}_net
-    lassign [latencies $clock slow] - - top_mean - - tile_mean
-    set new_gap [expr {$tile_mean - $top_mean}]
-    set step [expr {abs($gap - $new_gap)}]
-    set flipped [expr {($new_gap > 0) != ($gap > 0)}]
-    set gap $new_gap
-    if {$flipped} break
-  }
-  puts [format "cluster_cts: %-9s %d delay buffers, gap %.1f ps at the slow corner" $clock $count $gap]
+  balance_clock $clock BUFx4_ASAP7_75t_R
 }
 
 # ============================================================================

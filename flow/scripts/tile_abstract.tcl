@@ -8,7 +8,13 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
 read_sdc constraints/tile_views.sdc
-read_spef $::env(FLOW_SPEF)
+# A view of an unfinished tile, for the top to start early, takes global-route parasitics.
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
+} else {
+  source $::env(FLOW_KIT)/setRC.tcl
+  estimate_parasitics -global_routing
+}
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(FLOW_LEF)]} {
