@@ -63,7 +63,8 @@ build/cluster/6_route.odb: build/cluster/5_cts.odb flow/scripts/cluster_route.tc
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_route.log flow/scripts/cluster_route.tcl
 
 # The routed top is balanced again against the final tile views, and its last setup and hold
-# misses are repaired on routed parasitics.
+# misses are repaired on routed parasitics. Like the tile's, the stage stays out of the chain
+# to the final database until its detailed route keeps connectivity (run 12).
 build/cluster/6_eco.odb: build/cluster/6_route.odb flow/scripts/eco.tcl flow/scripts/cluster_eco_balance.tcl \
                          flow/scripts/cluster_balance.tcl $(CLUSTER_TILE_VIEWS)/tile_slow.lib \
                          $(CLUSTER_TILE_VIEWS)/tile_fast.lib constraints/cluster.sdc
@@ -73,7 +74,7 @@ build/cluster/6_eco.odb: build/cluster/6_route.odb flow/scripts/eco.tcl flow/scr
 	  FLOW_HOLD_MARGIN=15 FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_eco.log flow/scripts/eco.tcl
 
-build/cluster/6_final.odb: build/cluster/6_eco.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
+build/cluster/6_final.odb: build/cluster/6_route.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_final.log flow/scripts/cluster_final.tcl
 

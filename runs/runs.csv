@@ -14,3 +14,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 08,2026-12-20,tile,cts,-32.8,-429.4,7.6,,,37152,4919.1,leaf clock nets over 40 um split (42 buffers); 1862 hold buffers
 09,2026-12-20,tile,grt,-80.0,-8004.3,10.0,0,,37276,4928.1,launch clocked 102 ps after capture on the worst path; gated branches late; 18 TT clock pins over 60 ps
 10,2026-12-20,tile,grt,-121.5,,10.0,0,,37815,,builder level balancing; gated branches later (294 ps setup skew); dropped
+11,2026-12-20,tile,grt,-84.0,,9.8,0,,37164,,clock gates moved up the tree: -1.8 ps after the tree but no gain at global route; tile clk spread 168 ps (was 206)
+12,2026-12-20,tile,route,-48.6,-1666.7,4.4,,0,37276,4928.1,detailed route clean in 90 min (5 passes); extracted timing; ECO sizing reached -8.3 ps but its reroute broke 5471 nets and crashed

@@ -81,3 +81,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings of the ring node
+# ----------------------------------------------------------------------------
+# A two-phase request and acknowledge pass between ring_clk and clk through
+# two-flop synchronizers. The access held on the ring side, and the answer held
+# on the clk side, are taken only after the synchronized toggle is seen.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "two-phase handshake toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_ring_node.u_sync_clk_running.stage1"]
+reason = "the ring side sees the clk reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_node.ring_reset"]
+reason = "the clk side sees the ring reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.hold_write", "u_ring_node.hold_addr", "u_ring_node.hold_data"]
+to     = ["u_ring_node.acc_write", "u_ring_node.acc_addr", "u_ring_node.acc_wdata"]
+reason = "held on the ring side while the request is out; taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.clk_status", "u_ring_node.clk_rdata"]
+to     = ["u_ring_node.frame_data", "u_ring_node.response_status"]
+reason = "held on the clk side until the next request; taken on the synchronized acknowledge"

@@ -15,7 +15,9 @@ set output [file rootname $::env(FLOW_OUTPUT)]
 # Fill
 # ============================================================================
 
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Each threshold flavour has its own implant, and a gap takes the filler of its neighbours.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

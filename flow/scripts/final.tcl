@@ -17,7 +17,9 @@ set output  [file rootname $::env(FLOW_OUTPUT)]
 # ============================================================================
 
 # Decap cells are left out, because after routing their metal can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour has its own implant, and a gap takes the filler of its neighbours.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
