@@ -86,8 +86,9 @@ build/cluster/klayout.lyt: $(CLUSTER_TILE_VIEWS)/tile.lef
 	  --output $@ --reference-dir build/cluster \
 	  --lef-files $(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(CLUSTER_TILE_VIEWS)/tile.lef)
 
+# The tile's SRAMs are empty cells in its GDS, as the kit has no layout of them.
 build/cluster/6_final.gds: build/cluster/6_final.def build/cluster/klayout.lyt $(CLUSTER_TILE_GDS)
-	klayout -zz -rd design_name=cluster -rd in_def=build/cluster/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cluster -rd in_def=build/cluster/6_final.def \
 	  -rd in_files="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CLUSTER_TILE_GDS)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=build/cluster/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/cluster/6_final_gds.log 2>&1 || (cat build/cluster/6_final_gds.log; exit 1)

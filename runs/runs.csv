@@ -16,3 +16,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 10,2026-12-20,tile,grt,-121.5,,10.0,0,,37815,,builder level balancing; gated branches later (294 ps setup skew); dropped
 11,2026-12-20,tile,grt,-84.0,,9.8,0,,37164,,clock gates moved up the tree: -1.8 ps after the tree but no gain at global route; tile clk spread 168 ps (was 206)
 12,2026-12-20,tile,route,-48.6,-1666.7,4.4,,0,37276,4928.1,detailed route clean in 90 min (5 passes); extracted timing; ECO sizing reached -8.3 ps but its reroute broke 5471 nets and crashed
+25,2026-12-20,cluster,cts,27.8,0.0,14.5,,,15250,,scan restitched for 524-flop tile chains (80 chains, longest 565); trees against run 09 views; clk spread 209.8 ps at SS, 206 of it inside the tile
+26,2026-12-20,cluster,final,-59.3,-332.0,-37.2,0,0,15501,2380.6,routed clean in 2 h 49 min at 4 threads; sign-off slack misses on scan ports; ring_clk leaf slew 476 ps; IR 2.48% VDD 10.4% VSS

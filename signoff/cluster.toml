@@ -91,3 +91,48 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+# The reset inputs are asynchronous and enter two-flop synchronizers. The ring
+# master's node is the tile's ring node, with the same two-phase handshake.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_sync_rst_n.stage1"]
+reason = "asynchronous reset input into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_reset.u_sync_ring_rst_n.stage1"]
+reason = "asynchronous reset input into a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_master.u_node.acknowledge", "u_ring_master.u_node.request"]
+reason = "two-phase handshake toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.top_rst_n", "u_ring_master.u_node.ring_reset"]
+reason = "each side sees the other's reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_master.u_node.hold_write", "u_ring_master.u_node.hold_addr", "u_ring_master.u_node.hold_data"]
+to     = ["u_ring_master.u_node.acc_write", "u_ring_master.u_node.acc_addr", "u_ring_master.u_node.acc_wdata"]
+reason = "held on the ring side while the request is out; taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_master.u_node.clk_status", "u_ring_master.u_node.clk_rdata"]
+to     = ["u_ring_master.u_node.frame_data", "u_ring_master.u_node.response_status"]
+reason = "held on the clk side until the next request; taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_reset.tile_rst_n"]
+to     = ["u_tile_*_*.rst_n"]
+reason = "inside the tile, rst_n reaches ring_clk only through u_ring_node.u_sync_clk_running, which the tile's own crossings check"

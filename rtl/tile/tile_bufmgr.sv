@@ -63,6 +63,15 @@ module tile_bufmgr (
   logic       pop_write;
   logic       send_write;
 
+  // update stage, below
+  logic       update_cfg;
+  logic       update_push;
+  logic       update_pop;
+  logic [2:0] update_buffer;
+  logic [9:0] update_low;
+  logic [9:0] update_size;
+  logic [8:0] update_last;
+
   assign write_access = reg_valid & reg_write;
   assign group        = reg_addr[11:5];
   assign reg_buffer   = reg_addr[4:2];
@@ -275,14 +284,6 @@ module tile_bufmgr (
   // and count arithmetic in the same cycle (the run 04 setup path). The
   // register sequencer leaves two idle cycles after each access, so a read
   // that follows a write always sees the update.
-  logic        update_cfg;
-  logic        update_push;
-  logic        update_pop;
-  logic [2:0]  update_buffer;
-  logic [9:0]  update_low;
-  logic [9:0]  update_size;
-  logic [8:0]  update_last;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_cfg  <= 1'b0;
@@ -309,17 +310,20 @@ module tile_bufmgr (
   // ==========================================================================
 
   logic [9:0]  step;
-  logic [8:0]  step_size;
+  // the size's top bit is not needed to wrap a position
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]  step_size;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]  step_position;
   logic [9:0]  step_sum;
   logic [8:0]  step_wrapped;
   logic [8:0]  step_result;
 
   assign step          = update_low;
-  assign step_size     = size[update_buffer][8:0];
+  assign step_size     = size[update_buffer];
   assign step_position = update_push ? write_position[update_buffer] : read_position[update_buffer];
   assign step_sum      = {1'b0, step_position} + step;
-  assign step_wrapped  = step_sum[8:0] - step_size;
+  assign step_wrapped  = step_sum[8:0] - step_size[8:0];
   assign step_result   = (step_sum > {1'b0, last[update_buffer]}) ? step_wrapped : step_sum[8:0];
 
   // ==========================================================================
