@@ -9,19 +9,26 @@ beats on the west and leave on the east, and the cluster top holds the ingress,
 the egress, the ring master and the barrier. The tile is a hardened partition,
 and the cluster is the second level.
 
-<img src="doc/images/tile/3_place.png" width="420" alt="Placed tile">
+<img src="doc/images/tile/6_final.png" width="420" alt="Routed tile">
 
-The picture shows the placed tile (144.16 x 104.16 um): the instruction SRAM at the
-south-west, bank A and bank W in two columns, and logic between them.
+The picture shows the routed and filled tile (144.16 x 104.16 um) of run 12:
+the instruction SRAM at the south-west, bank A and bank W in two columns, and
+logic, mostly covered by fill, between them.
 
 ## Targets and results
 
 The table gives each target of the specification with the figure measured so
 far and the run that made it. Runs are recorded in `runs/` (`runs/runs.csv`
-and one record each). The bench figures come from `make ci` on commit
-`6632eeb`, and the physical figures from the runs named, all on the RTL of
-commit `4ebca4d`, which later commits leave unchanged. The physical figures
-rest on the typical-only SRAM views, so they are estimates.
+and one record each), and `signoff run` figures in `runs/signoff.csv`. The
+RTL is that of commit `f6b7fb9` (RTL freeze, below), the bench figures come
+from `signoff run --only bench` on commit `4fd5981`, and the tile's physical
+figures from the flow of commit `6a9e246` with the ECO stage left out, as in
+the current `flow/flow.mk`. The cluster was built by the same flow, except that
+its trees were balanced against tile views from the tile's global-route
+database (run 25). The sign-off figures come from `signoff run` on those
+layouts (`runs/signoff.csv`), and the flat figures from `make cluster-checks`.
+Timing through the SRAMs rests on their typical-only views and is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,36 +36,64 @@ rest on the typical-only SRAM views, so they are estimates.
 | MAC busy in a burst | 100% | 100% (4 lanes) | tile bench `mac`, `core_mac` |
 | Ingress beats | 100% | 100% | cluster bench `workload` |
 | Egress beats | 100% | 100% | cluster bench `workload` |
-| Main clock, tile, SS with 5% OCV | 1,176 ps, slack >= 0 | -12.5 ps placed (ideal clocks), -27.4 ps after the trees, -111 ps after global route | runs 02, 03, 04 |
-| Tile cells | about 24,000 placed | 33,789 placed, 36,531 after trees and hold repair | runs 02, 04 |
-| Tile outline | about 1.4:1, 54% | 144.16 x 104.16 um (1.38:1), 53.8% placed, 56.0% after trees | runs 02, 03 |
-| Cluster top cells | about 12,000 | 10,202 placed (before scan) | run 22 |
+| Main clock, tile, SS with 5% OCV | 1,176 ps, slack >= 0 | -48.6 ps routed (133 endpoints, 1.667 ns in all) | run 12, tile sign-off |
+| Hold at FF, uncertainty 8 ps | slack >= 0 | tile +4.4 ps routed | run 12, tile sign-off |
+| Tile cells | about 24,000 placed | 34,920 synthesized, 33,988 placed, 37,276 routed | runs 07, 12 |
+| Tile outline | about 1.4:1, 54% | 144.16 x 104.16 um (1.38:1), 53.9% placed, 56.5% routed | runs 07, 12 |
+| Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck) | tile sign-off |
+| Tile IR drop | 1.5% | passes (`ir` check) | tile sign-off |
+| Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | port skew 140 ps at SS on 22 west input registers; slew 62.1 ps on 3 pins | tile sign-off |
+| Cluster top cells | about 12,000 | 9,890 synthesized, 10,391 placed before scan, 15,501 routed | runs 22, 26 |
 | Channels between tiles | at most 12 um | 11.792 um between columns, 11.320 um between rows | run 22 |
-| SLVT share | at most 28% | 1.8% (tile, first trial) | run 00 |
-| Scan chains | at most 600 flops | tile 9 x 521 and 1 x 124; cluster 80 chains, longest 566 | runs 01, 21 |
-| Hold at FF, uncertainty 8 ps | slack >= 0 | tile +10.0 ps after global route | run 04 |
-| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | held by the SDC; timing not signed off | `make early` |
-| Skew across the cluster | at most 100 ps | not measured yet | |
-| Static IR drop | 1.5% per level | not measured yet | |
-| Sign-off | SIGNOFF PASS at every level | not run yet in full | |
+| SLVT share | at most 28% | 3.1% in the tile, 0.7% in the top, 2.9% flat (313,709 cells) | run 26 |
+| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist; cluster 80 chains, longest 565, shift simulation passes (41,820 flops) | runs 07, 25, 26 |
+| Skew across the cluster | at most 100 ps | 255.9 ps on clk, 139.6 ps on ring_clk at SS (flat, routed) | run 26 |
+| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | stream and ring ports met at SS; setup misses only on scan inputs into the tiles (-59.3 ps, 8 endpoints) | cluster sign-off |
+| Cluster timing, SS and FF | slack >= 0 | flat: setup -129.8 ps at SS (inside the tiles), hold -44.6 ps at FF; cluster sign-off hold -37.2 ps at FF | run 26 |
+| Cluster IR drop | 1.5% | 2.48% on VDD, 10.4% on VSS | cluster sign-off |
+| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN (26 checks pass; slack and clocks pending); cluster: SIGNOFF FAIL (22 checks pass, DRC and LVS among them; gatesim, IR, slack, clocks and electrical pending; crossings listed after the run and passing alone; levels, since the tile's report predates the later declaration change) | tile and cluster sign-off |
 
 ## Status
 
 Closed: the specification, interface and review documents; the full-size RTL
-of both levels; the Murphi models of the link and the router pipeline (`make
-model`); both self-checking benches with all four figures at their targets;
-`signoff run --only lock,design,bench,mutants` passing at both levels; the
-constraints of both levels in both modes, passing `signoff run --early`; the
-flow through placement at both levels with scan inserted and stitched, and the
-project's placement, floorplan and scan checks, each seen to fail on a bad
-input.
+of both levels, frozen; the Murphi models of the link and the router pipeline
+(`make model`); both self-checking benches with all four figures at their
+targets; coverage (98.8% of lines and 98.3% of branches at the tile, 99.0%
+and 98.6% at the cluster) and mutants (30 of 30 and 20 of 20 caught at both
+levels), both in CI; the constraints of both levels in both modes; the tile
+through routing, GDS, its abstract and its three timing views, with DRC, LVS,
+IR drop, equivalence, gate-level simulation and the scan shift simulation
+passing.
 
-Open: the tile is 41% over the specification's 24,000 cells even with four MAC
-lanes, mostly in the buffer manager (9,944 cells against 2,200 planned); the
-placed tile misses the period by 12.5 ps and the globally routed tile by 111
-ps, on the buffer manager's position counters; routing, GDS, views, the full
-sign-off, skew, IR drop and the ECO revision are not done. Open items stand in
-`signoff/pending`. The design is not signed off.
+Open, each with its figure in `signoff/pending`: the tile misses the period
+by 48.6 ps at SS on the buffer manager's bank access loop (133 endpoints), and
+the ECO stage that sized it to -8.3 ps crashed in its reroute, so it stays out
+of the chain; the west input FIFO registers on split clock leaves break the
+tile's port skew (140 ps) and three clock pins its slew (62.1 ps); the tile
+spreads its own registers over 206 ps, so the cluster's flat skew is 255.9 ps
+on `clk` and 139.6 ps on `ring_clk` against 100 ps; at the cluster, scan
+inputs miss setup and hold into the tiles, `scan_en` misses shift setup by
+2.91 ns into the tiles' pins, `ring_clk` leaves in the reset block reach 476
+ps of slew, static IR drop is 2.48% on VDD and 10.4% on VSS, flat timing
+misses setup by 129.8 ps and hold by 44.6 ps, and the gate-level runs stop on
+the tile router's one-hot assertion before the reset reaches the tiles; the
+tile is about 40% over its 24,000 cells. The ECO revision is not started. The
+design is not signed off.
+
+## RTL freeze
+
+The RTL is frozen at commit `f6b7fb9`. After it, an RTL change needs a reason
+from a report, a review or a failing test. One change followed: the buffer
+manager's update-stage declarations moved ahead of their first use, and its
+size select was rewritten, because Icarus refused to compile the reset
+check's tile (`make check-reset-x`); the logic is unchanged, and the layouts
+and sign-off runs above are of the frozen RTL. The table gives the cell counts
+and die areas at the freeze.
+
+| Level | Synthesized cells | Placed cells | Die |
+|---|---|---|---|
+| Tile | 34,920 (without macros) | 33,988 | 144.16 x 104.16 um (15,016 um2) |
+| Cluster top | 9,890 (tiles as macros) | 10,391 | 660.64 x 232.32 um (153,480 um2) |
 
 ## Layout of the repository
 
@@ -91,3 +126,5 @@ built-in `read_slang`, Verilator 5, Icarus Verilog, KLayout, and, for
 | `make model` | The Murphi models (outside CI) |
 | `make synth`, `make place` | Synthesis and placement of both levels |
 | `make signoff` | Every level from a clean checkout to GDS, then the full sign-off and the project's own scripts |
+| `make cluster-checks` | The project's flat timing, flat skew, channel, SLVT share, reset and scan shift checks on the routed cluster |
+| `make tile-eco`, `make cluster-eco` | The routed-database ECO stages, outside the chain to GDS until their reroute keeps connectivity (run 12) |
