@@ -179,9 +179,16 @@ module tile_router_alloc #(
   // Checks
   // ==========================================================================
 
+  // The checks start once a reset has been seen: at power-up the cluster's reset pipeline
+  // reaches the tile some cycles late, and until then the state is arbitrary.
+  logic checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_check
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert ((owner[o] & (owner[o] - 1'b1)) == '0);
       end
     end

@@ -156,8 +156,15 @@ module tile_router_input #(
   // Checks
   // ==========================================================================
 
+  // The checks start once a reset has been seen: at power-up the cluster's reset pipeline
+  // reaches the tile some cycles late, and until then the state is arbitrary.
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(in_valid && !pop && filled[DEPTH-1]));
       assert (!(pop && !filled[0]));
     end

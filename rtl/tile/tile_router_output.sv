@@ -69,8 +69,15 @@ module tile_router_output (
   // Checks
   // ==========================================================================
 
+  // The checks start once a reset has been seen: at power-up the cluster's reset pipeline
+  // reaches the tile some cycles late, and until then the state is arbitrary.
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(send && !credits[0]));
       assert (!(credit_return && !send && credits[CREDITS-1]));
     end

@@ -87,8 +87,12 @@ from a report, a review or a failing test. One change followed: the buffer
 manager's update-stage declarations moved ahead of their first use, and its
 size select was rewritten, because Icarus refused to compile the reset
 check's tile (`make check-reset-x`); the logic is unchanged, and the layouts
-and sign-off runs above are of the frozen RTL. The table gives the cell counts
-and die areas at the freeze.
+and sign-off runs above are of the frozen RTL. A second change starts the
+router's assertions only after a reset has been seen, because the cluster's
+gate-level runs stopped on the one-hot check while the top's reset pipeline
+had not yet reached the tiles (run 26). The check's register drives no logic
+and synthesis removes it. The table gives the cell counts and die areas at the
+freeze.
 
 | Level | Synthesized cells | Placed cells | Die |
 |---|---|---|---|
