@@ -92,9 +92,10 @@ build/tile/3_place.odb: build/tile/2_floorplan.odb flow/scripts/place.tcl flow/s
 	  $(OPENROAD) -log build/tile/3_place.log flow/scripts/place.tcl
 
 TILE_STAGE = FLOW_SDC=constraints/tile.sdc FLOW_REPORTS=build/tile FLOW_HOLD_MARGIN=10 FLOW_LAYER_ADJUSTMENT=0.25 \
-             FLOW_CLOCK_SPAN=40 FLOW_GATE_LATE=20 FLOW_GATE_REACH=60
+             FLOW_SETUP_MARGIN=10 FLOW_GATE_SPAN=25
 
-build/tile/4_cts.odb: build/tile/3_place.odb flow/scripts/cts.tcl flow/scripts/report_stage.tcl constraints/tile.sdc
+build/tile/4_cts.odb: build/tile/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/report_stage.tcl \
+                      constraints/tile.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/4_cts.log flow/scripts/cts.tcl
 
 build/tile/5_1_grt.odb: build/tile/4_cts.odb flow/scripts/global_route.tcl
@@ -107,7 +108,7 @@ build/tile/5_route.odb: build/tile/5_1_grt.odb flow/scripts/detail_route.tcl
 # repair touched are routed again. The stage stays out of the chain to the final database,
 # because its detailed route broke the connectivity of 5,471 nets and crashed (run 12).
 build/tile/5_3_eco.odb: build/tile/5_route.odb flow/scripts/eco.tcl flow/scripts/report_stage.tcl
-	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) FLOW_SETUP_MARGIN=10 FLOW_SIGNAL_LAYERS=M2-M6 \
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) FLOW_SIGNAL_LAYERS=M2-M6 \
 	  FLOW_CLOCK_LAYERS=M4-M6 $(OPENROAD) -log build/tile/5_3_eco.log flow/scripts/eco.tcl
 
 build/tile/6_final.odb: build/tile/5_route.odb flow/scripts/final.tcl

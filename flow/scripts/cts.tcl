@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 read_db $::env(FLOW_INPUT)
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_KIT)/setRC.tcl
@@ -28,6 +29,12 @@ foreach inst [$block getInsts] {
   lappend sram_clocks $pin [$pin getNet]
   $pin disconnect
 }
+
+# A clock gate whose registers spread across the tile gets a deep branch of its own, which
+# arrived up to 190 ps after the free registers (run 13). Each gate is cloned until every
+# clone's registers lie within FLOW_GATE_SPAN um.
+clone_clock_gates $::env(FLOW_GATE_SPAN) 4
+detailed_placement
 
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
@@ -84,84 +91,6 @@ foreach {pin root} $sram_clocks {
 }
 
 # ============================================================================
-# Spread leaves
-# ============================================================================
-
-# Some gated branches reach registers across the whole tile (the west input FIFO's entries span
-# 120 um), and their far pins broke the 60 ps clock slew at the typical corner (run 04). Each leaf
-# net of the trees whose sinks span more than FLOW_CLOCK_SPAN um is split in two along its long
-# side, with a buffer at the centre of each half, until none does.
-proc split_spread_clock_nets {limit master_name} {
-  set block  [ord::get_db_block]
-  set dbu    [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $master_name]
-  set added  0
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set split 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} continue
-      # Only leaf nets count, whose loads are registers, macros, clock gates and the tree's dummy
-      # loads (an inverter or buffer that drives nothing, left where it is).
-      set driver ""
-      set sinks {}
-      set leaf 1
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-          if {[[$inst findITerm Y] getNet] ne "NULL"} { set leaf 0 }
-          continue
-        }
-        lappend sinks $iterm
-      }
-      if {!$leaf || $driver eq "" || [llength $sinks] < 2} continue
-      set points {}
-      foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        lappend points [list $iterm $x $y]
-      }
-      set xs [lmap p $points {lindex $p 1}]
-      set ys [lmap p $points {lindex $p 2}]
-      set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      if {max($width, $height) <= $limit * $dbu} continue
-      set axis [expr {$width >= $height ? 1 : 2}]
-      set points [lsort -integer -index $axis $points]
-      set half [expr {[llength $points] / 2}]
-      foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
-        set name "clock_split_$added"
-        if {[$block findInst $name] ne "NULL"} { error "split_spread_clock_nets: $name exists" }
-        set inst [odb::dbInst_create $block $master $name]
-        set out  [odb::dbNet_create $block "${name}_net"]
-        $out setSigType CLOCK
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $out
-        set sx 0
-        set sy 0
-        foreach point $group {
-          lassign $point iterm x y
-          $iterm disconnect
-          $iterm connect $out
-          incr sx $x
-          incr sy $y
-        }
-        $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-        $inst setPlacementStatus PLACED
-        incr added
-      }
-      incr split
-    }
-    if {$split == 0} break
-  }
-  puts "split_spread_clock_nets: $added buffers added"
-}
-
-split_spread_clock_nets $::env(FLOW_CLOCK_SPAN) BUFx4_ASAP7_75t_L
-
-# ============================================================================
 # Constraints after the tree
 # ============================================================================
 
@@ -175,6 +104,11 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_stage 4_cts_tree $::env(FLOW_REPORTS)/4_cts_tree.rpt
+report_register_arrivals slow
+if {[info exists ::env(FLOW_TREE_ONLY)]} {
+  write_db $::env(FLOW_OUTPUT)
+  exit
+}
 
 # ============================================================================
 # Timing repair

@@ -34,9 +34,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
-# Setup was repaired after the tree, where it took 20 minutes, so only hold is repaired again on
-# the routed wires.
+# Setup is repaired again on the routed wires by sizing, pin swaps and threshold swaps only,
+# which leave the routes in place. Without it the routed tile missed by 48.6 ps (run 12).
 estimate_parasitics -global_routing
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $::env(FLOW_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement

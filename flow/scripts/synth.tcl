@@ -24,9 +24,14 @@ opt -purge
 # Clock gates
 # ============================================================================
 
-# The test enable is tied low here and joined to scan_en when the chains are stitched.
+# The test enable is tied low here and joined to scan_en when the chains are stitched. Modules
+# named in CLOCK_GATE_EXCLUDE keep their load enables as multiplexers.
+set gated *
+if {[info exists ::env(CLOCK_GATE_EXCLUDE)] && $::env(CLOCK_GATE_EXCLUDE) ne ""} {
+  set gated [list * {*}$::env(CLOCK_GATE_EXCLUDE) %d]
+}
 clockgate -pos $::env(CLOCK_GATE_CELL) $::env(CLOCK_GATE_PINS) -tie_lo $::env(CLOCK_GATE_TEST_PIN) \
-  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) {*}$gated
 
 # ============================================================================
 # Mapping

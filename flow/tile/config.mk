@@ -34,7 +34,12 @@ export DFF_LIB_FILE            = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 # The stock adder map (FAx1, HAxp5) is slow at SS, so ABC maps the adders.
 export ADDER_MAP_FILE         :=
 
-export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_R
+# Clock gates sit about 80 ps ahead of their registers in a balanced tree, and their setup is
+# 68 ps, so an enable must come about 150 ps earlier than a register's data. The receive
+# engines' enables come through the bank access loop and missed by 146 ps (run 13), so those
+# registers keep multiplexers. The gates are the faster SLVT cell of twice the drive.
+export CLOCK_GATE_CELL         = ICGx2_ASAP7_75t_SL
 export CLOCK_GATE_PINS         = ENA:CLK:GCLK
 export CLOCK_GATE_TEST_PIN     = SE
 export CLOCK_GATE_MIN_FLOPS    = 4
+export CLOCK_GATE_EXCLUDE      = tile_bufmgr_receive*
