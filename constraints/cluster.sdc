@@ -114,8 +114,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The ring handshake holds address and data stable while its toggles pass two-flop synchronizers, so the
 # crossing is bounded to one clk period of skew between bits instead of being timed as synchronous.
-set_max_delay 1176.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1176.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The bound is the period of the mode, as in the tile's constraints. The scan enable is timed on clk
+# and reaches the ring_clk flops and the tiles' ring_clk arcs through this bound, which the shift
+# mode's 2 ns input delay alone overran while it stayed at the functional 1176 ps.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Hold has no meaning between asynchronous clocks, and the bound above still holds the setup side.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
