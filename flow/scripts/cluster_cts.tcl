@@ -58,7 +58,14 @@ clock_tree_synthesis \
 # The tree builder can hang a few registers on a leaf far away, whose long net its repair then
 # buffers (80 to 100 ps late). Each top register more than 30 ps after its clock's mean is moved
 # to the nearest leaf net behind the same clock gate whose registers sit near the mean, and the
-# buffers left without loads are removed.
+# buffers left without loads are removed. A register more than the reach away from that leaf's
+# buffer would leave the leaf long (486 ps of slew on ring_clk after routing, run 26), so the
+# late registers of one square join a buffer of their own beside them, fed from the leaf
+# buffer's input net, and arrive about one wire later than the leaf's registers.
+set leaf_reach   [um 25.0]
+set leaf_square  [um 30.0]
+set local_master [$db findMaster BUFx8_ASAP7_75t_R]
+
 proc tree_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -74,16 +81,17 @@ proc tree_source {net} {
   return ""
 }
 
-proc net_driver_xy {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [lrange [$iterm getAvgXY] 1 2] }
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
-  return {}
+  return NULL
 }
 
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set emptied [dict create]
+set local_buffers 0
 foreach clock $clocks {
   lassign [::clock_arrival::measure $clock] name pins means
   set mean [sta::time_sta_ui [dict get $means slow]]
@@ -99,7 +107,9 @@ foreach clock $clocks {
       dict set leaves [tree_source $net] $net 1
     }
   }
-  set moved 0
+
+  set near   0
+  set groups [dict create]
   foreach iterm $late {
     set source [tree_source [$iterm getNet]]
     if {![dict exists $leaves $source]} continue
@@ -107,7 +117,7 @@ foreach clock $clocks {
     set best     NULL
     set distance 1e18
     foreach net [dict keys [dict get $leaves $source]] {
-      lassign [net_driver_xy $net] leaf_x leaf_y
+      lassign [[net_driver $net] getAvgXY] - leaf_x leaf_y
       set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$here < $distance} {
         set best     $net
@@ -116,10 +126,43 @@ foreach clock $clocks {
     }
     dict set emptied [[$iterm getNet] getName] 1
     $iterm disconnect
-    $iterm connect $best
-    incr moved
+    if {$distance <= $leaf_reach} {
+      $iterm connect $best
+      incr near
+    } else {
+      dict lappend groups [list [$best getName] [expr {$x / $leaf_square}] [expr {$y / $leaf_square}]] $iterm
+    }
   }
-  puts [format "cluster_cts: %-9s mean %.1f ps, %d of %d late registers moved" $clock $mean $moved [llength $late]]
+
+  # one buffer a square, beside its registers
+  dict for {key iterms} $groups {
+    set leaf   [$block findNet [lindex $key 0]]
+    set driver [net_driver $leaf]
+    set feed   $leaf
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    incr local_buffers
+    set buffer [odb::dbInst_create $block $local_master ${clock}_local_$local_buffers]
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${clock}_local_${local_buffers}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+      $iterm connect $output
+    }
+  }
+  puts [format "cluster_cts: %-9s mean %.1f ps, %d late registers, %d moved to a near leaf, %d behind %d buffers of their own" \
+    $clock $mean [llength $late] $near [llength [concat {*}[dict values $groups]]] [dict size $groups]]
 }
 
 foreach name [dict keys $emptied] {
