@@ -36,6 +36,58 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file ${reports}_congestion_incremental.rpt
+
+# ============================================================================
+# Scan paths across the tile boundary
+# ============================================================================
+
+# A tile's scan input holds against the first flop of its chain, and a top flop after a tile
+# against that tile's last flop. The views that the top is built against come from the tile's
+# clock tree, and its final views moved these holds by up to 47 ps (run 26). Each such endpoint
+# therefore keeps 40 ps of hold, from delay buffers beside it, for as long as its path keeps
+# 60 ps of setup in the functional period. The padding waits for the global routes of the
+# repair's own buffers, because the estimates before them left one input at 18.8 ps.
+estimate_parasitics -global_routing
+set boundary_hold  40.0
+set boundary_setup 60.0
+set boundary_cell  BUFx2_ASAP7_75t_R
+set dbu [$block getDbUnitsPerMicron]
+
+set boundary [get_pins u_tile_*/scan_in*]
+foreach path [find_timing_paths -from [get_pins u_tile_*/scan_out*] -path_delay min \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  lappend boundary [get_property $path endpoint]
+}
+
+proc boundary_slacks {pins} {
+  set hold  1e9
+  set setup 1e9
+  foreach pin $pins {
+    set hold  [expr {min($hold, [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  format "hold %.1f ps, setup %.1f ps" $hold $setup
+}
+puts "cluster_route: [llength $boundary] scan endpoints at the tile boundary, [boundary_slacks $boundary]"
+
+set padded 0
+foreach pin $boundary {
+  for {set step 0} {$step < 6} {incr step} {
+    if {[get_property $pin slack_min] >= $boundary_hold || [get_property $pin slack_max] < $boundary_setup} break
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} { set x [expr {$x - round(2.0 * $dbu)}] }
+    incr padded
+    insert_buffer -buffer_cell $boundary_cell -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name boundary_hold_$padded -net_name boundary_hold_${padded}_net
+  }
+}
+puts "cluster_route: $padded delay buffers, [boundary_slacks $boundary]"
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 global_connect
 # Saved so that detailed routing can restart without the global route and its repair.
