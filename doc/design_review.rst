@@ -99,19 +99,20 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - ``scan_en`` is a timed input in ``shift`` and is held at 0 only in
        ``func``.
      - Sign-off timing of ``shift`` at FF at both levels; scan shift
-       simulation. Tile (run 12): ``shift`` passes setup and hold at SS and
-       FF, and all ten chains shift on the routed netlist. Cluster: see the
-       run records.
+       simulation. Tile (run 13): ``shift`` passes setup (+6.37 ns) and hold
+       (+7.7 ps at SS, +4.3 ps at FF) in sign-off, and all ten chains shift on
+       the routed netlist. Cluster: see the run records.
    * - R11
      - The route lookup does not fit a 60% input budget on the links.
      - Serious
      - Table, FIFOs, allocator and crossbar form one router block in the east
        strip, and the link ports are budgeted at 30% input and 80% output
        delay.
-     - Placed tile timing at SS; tile sign-off timing. Run 12 at SS: link
-       outputs +5.5 ps (``s_out_flit``), link inputs +45.4 ps, measured in
-       OpenSTA on the routed tile with the ``func`` constraints; the tile's
-       worst path (-48.6 ps) is internal.
+     - Placed tile timing at SS; tile sign-off timing. Run 13 at SS: link
+       outputs +22.3 ps at worst (``n_out_flit``), link inputs +153.5 ps at
+       worst (``w_in``), measured in OpenSTA on the routed tile and the flow's
+       parasitics with the ``func`` constraints; the tile's worst path
+       (-4.4 ps) is internal.
    * - R12
      - Refill through the 32-bit local port cannot keep eight lanes busy.
      - Serious
@@ -122,9 +123,9 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - The unit estimates leave no room for hold, scan and repair buffers.
      - Minor
      - The 24,000 cells count as placed, about 2,500 of them repair cells.
-     - Trial synthesis and placement cell counts in the run records. Run 07:
-       34,920 synthesized and 33,988 placed, 37,276 routed (run 12), so the
-       tile stays about 40% over the 24,000 cells.
+     - Trial synthesis and placement cell counts in the run records. Run 13:
+       36,142 synthesized, 35,046 placed and 37,504 routed, so the tile stays
+       about 46% over the 24,000 cells.
 
 2 Second review
 ===============

@@ -11,7 +11,7 @@ and the cluster is the second level.
 
 <img src="doc/images/tile/6_final.png" width="420" alt="Routed tile">
 
-The picture shows the routed and filled tile (144.16 x 104.16 um) of run 12:
+The picture shows the routed and filled tile (144.16 x 104.16 um) of run 13:
 the instruction SRAM at the south-west, bank A and bank W in two columns, and
 logic, mostly covered by fill, between them.
 
@@ -20,15 +20,15 @@ logic, mostly covered by fill, between them.
 The table gives each target of the specification with the figure measured so
 far and the run that made it. Runs are recorded in `runs/` (`runs/runs.csv`
 and one record each), and `signoff run` figures in `runs/signoff.csv`. The
-RTL is that of commit `f6b7fb9` (RTL freeze, below), the bench figures come
-from `signoff run --only bench` on commit `4fd5981`, and the tile's physical
-figures from the flow of commit `6a9e246` with the ECO stage left out, as in
-the current `flow/flow.mk`. The cluster was built by the same flow, except that
-its trees were balanced against tile views from the tile's global-route
-database (run 25). The sign-off figures come from `signoff run` on those
-layouts (`runs/signoff.csv`), and the flat figures from `make cluster-checks`.
-Timing through the SRAMs rests on their typical-only views and is an
-estimate.
+tile's figures come from run 13, built by `make tile` from commit `6cbf50c`
+(the RTL of commit `5731cf9`), and its sign-off figures from `signoff run` on
+that layout. The bench figures come from `signoff run --only bench` on commit
+`5731cf9`. The cluster figures come from run 26 (flow of commit `6a9e246`,
+trees balanced against tile views from the global-route database of run 09),
+and the flat figures from `make cluster-checks` on it. Run 27 fixed the
+cluster's own misses on early tile views, up to global route, and is not yet
+signed off. Timing through the SRAMs rests on their typical-only views and is
+an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,22 +36,22 @@ estimate.
 | MAC busy in a burst | 100% | 100% (4 lanes) | tile bench `mac`, `core_mac` |
 | Ingress beats | 100% | 100% | cluster bench `workload` |
 | Egress beats | 100% | 100% | cluster bench `workload` |
-| Main clock, tile, SS with 5% OCV | 1,176 ps, slack >= 0 | -48.6 ps routed (133 endpoints, 1.667 ns in all) | run 12, tile sign-off |
-| Hold at FF, uncertainty 8 ps | slack >= 0 | tile +4.4 ps routed | run 12, tile sign-off |
-| Tile cells | about 24,000 placed | 34,920 synthesized, 33,988 placed, 37,276 routed | runs 07, 12 |
-| Tile outline | about 1.4:1, 54% | 144.16 x 104.16 um (1.38:1), 53.9% placed, 56.5% routed | runs 07, 12 |
-| Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck) | tile sign-off |
-| Tile IR drop | 1.5% | passes (`ir` check) | tile sign-off |
-| Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | port skew 140 ps at SS on 22 west input registers; slew 62.1 ps on 3 pins | tile sign-off |
+| Main clock, tile, SS with 5% OCV | 1,176 ps, slack >= 0 | -4.4 ps routed, 1 of 10,160 endpoints | run 13, tile sign-off |
+| Hold at FF, uncertainty 8 ps | slack >= 0 | tile +4.3 ps routed | run 13, tile sign-off |
+| Tile cells | about 24,000 placed | 36,142 synthesized, 35,046 placed, 37,504 routed | run 13 |
+| Tile outline | about 1.4:1, 54% | 144.16 x 104.16 um (1.38:1), 54.2% placed, 56.5% routed | run 13 |
+| Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck) | run 13, tile sign-off |
+| Tile IR drop | 1.5% | passes (`ir` check) | run 13, tile sign-off |
+| Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | both pass; tile clk insertion 176.6 to 241.9 ps at SS in the slow view | run 13, tile sign-off |
 | Cluster top cells | about 12,000 | 9,890 synthesized, 10,391 placed before scan, 15,501 routed | runs 22, 26 |
 | Channels between tiles | at most 12 um | 11.792 um between columns, 11.320 um between rows | run 22 |
 | SLVT share | at most 28% | 3.1% in the tile, 0.7% in the top, 2.9% flat (313,709 cells) | run 26 |
-| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist; cluster 80 chains, longest 565, shift simulation passes (41,820 flops) | runs 07, 25, 26 |
+| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`); cluster 80 chains, longest 565, shift simulation passes (41,820 flops) | runs 13, 25, 26 |
 | Skew across the cluster | at most 100 ps | 255.9 ps on clk, 139.6 ps on ring_clk at SS (flat, routed) | run 26 |
 | Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | stream and ring ports met at SS; setup misses only on scan inputs into the tiles (-59.3 ps, 8 endpoints) | cluster sign-off |
 | Cluster timing, SS and FF | slack >= 0 | flat: setup -129.8 ps at SS (inside the tiles), hold -44.6 ps at FF; cluster sign-off hold -37.2 ps at FF | run 26 |
-| Cluster IR drop | 1.5% | 2.48% on VDD, 10.4% on VSS | cluster sign-off |
-| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN (26 checks pass; slack and clocks pending); cluster: SIGNOFF FAIL (22 checks pass, DRC and LVS among them; gatesim, IR, slack, clocks and electrical pending; crossings listed after the run and passing alone; levels, since the tile's report predates the later declaration change) | tile and cluster sign-off |
+| Cluster IR drop | 1.5% | 2.48% on VDD, 10.4% on VSS (run 26); 0.96% and 0.98% estimated at global route after the grid fix (run 27) | cluster sign-off, run 27 |
+| Sign-off | SIGNOFF PASS at every level | tile (run 13): SIGNOFF OPEN, 26 checks pass; slack (-4.4 ps) and electrical (three unbuffered scan inputs) pending; cluster (run 26): SIGNOFF FAIL, 22 checks pass, DRC and LVS among them | tile and cluster sign-off |
 
 ## Status
 
@@ -62,23 +62,25 @@ targets; coverage (98.8% of lines and 98.3% of branches at the tile, 99.0%
 and 98.6% at the cluster) and mutants (30 of 30 and 20 of 20 caught at both
 levels), both in CI; the constraints of both levels in both modes; the tile
 through routing, GDS, its abstract and its three timing views, with DRC, LVS,
-IR drop, equivalence, gate-level simulation and the scan shift simulation
-passing.
+IR drop, equivalence, gate-level simulation, mutants, port skew and clock slew
+passing. The tile's clock gates are cloned by location, so its registers
+spread over 56.3 ps after the tree instead of 192.9 ps (run 13).
 
 Open, each with its figure in `signoff/pending`: the tile misses the period
-by 48.6 ps at SS on the buffer manager's bank access loop (133 endpoints), and
-the ECO stage that sized it to -8.3 ps crashed in its reroute, so it stays out
-of the chain; the west input FIFO registers on split clock leaves break the
-tile's port skew (140 ps) and three clock pins its slew (62.1 ps); the tile
-spreads its own registers over 206 ps, so the cluster's flat skew is 255.9 ps
-on `clk` and 139.6 ps on `ring_clk` against 100 ps; at the cluster, scan
-inputs miss setup and hold into the tiles, `scan_en` misses shift setup by
-2.91 ns into the tiles' pins, `ring_clk` leaves in the reset block reach 476
-ps of slew, static IR drop is 2.48% on VDD and 10.4% on VSS, flat timing
-misses setup by 129.8 ps and hold by 44.6 ps, and the gate-level runs stop on
-the tile router's one-hot assertion before the reset reaches the tiles; the
-tile is about 40% over its 24,000 cells. The ECO revision is not started. The
-design is not signed off.
+by 4.4 ps at one endpoint, and three of its scan inputs reach their first flop
+without a buffer, because the chains are stitched after the ports are
+buffered; the ECO stage on the routed database stays out of the chain since
+its reroute crashed (run 12). The cluster has not been built again on the
+tile of run 13. Its last sign-off (run 26) stands with its misses: flat skew
+255.9 ps on `clk` against 100 ps, scan inputs missing setup and hold into the
+tiles, `ring_clk` leaf slew of 476 ps, IR drop of 10.4% on VSS, flat timing,
+and the gate-level runs stopping on the router's assertion. Run 27 fixed the
+causes of the shift setup, boundary hold, leaf slew and VSS drop on early
+tile views, and the router's assertions now wait for a reset; none of these is
+signed off. Against the final tile views of run 13, the cluster's tree step
+leaves 147.0 ps between its own and the tiles' registers at SS, so the skew
+target needs a stronger balance. The ECO revision is not started. The design
+is not signed off.
 
 ## RTL freeze
 
