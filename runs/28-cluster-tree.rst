@@ -24,6 +24,9 @@ clk skew, SS and FF        147.0 ps, 92.5 ps
 ring_clk skew, SS and FF   145.2 ps, 91.1 ps
 =========================  ===============
 
+The tile of run 13 is 1 um wider (145.16 um), and ``make check-channels`` on this placement
+gives 11.656 um between columns and 10.320 um between rows, against 12 um.
+
 The top's registers arrive about 79 ps before the tiles' on average, and the balance added a
 single delay buffer, so the skew across the cluster cannot yet meet 100 ps at the slow corner.
 The balance step is to delay the top's registers towards the tiles' mean.

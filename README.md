@@ -11,7 +11,7 @@ and the cluster is the second level.
 
 <img src="doc/images/tile/6_final.png" width="420" alt="Routed tile">
 
-The picture shows the routed and filled tile (144.16 x 104.16 um) of run 13:
+The picture shows the routed and filled tile (145.16 x 104.16 um) of run 13:
 the instruction SRAM at the south-west, bank A and bank W in two columns, and
 logic, mostly covered by fill, between them.
 
@@ -39,12 +39,12 @@ an estimate.
 | Main clock, tile, SS with 5% OCV | 1,176 ps, slack >= 0 | -4.4 ps routed, 1 of 10,160 endpoints | run 13, tile sign-off |
 | Hold at FF, uncertainty 8 ps | slack >= 0 | tile +4.3 ps routed | run 13, tile sign-off |
 | Tile cells | about 24,000 placed | 36,142 synthesized, 35,046 placed, 37,504 routed | run 13 |
-| Tile outline | about 1.4:1, 54% | 144.16 x 104.16 um (1.38:1), 54.2% placed, 56.5% routed | run 13 |
+| Tile outline | about 1.4:1, 54% | 145.16 x 104.16 um (1.39:1), 54.2% placed, 56.5% routed | run 13 |
 | Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck) | run 13, tile sign-off |
 | Tile IR drop | 1.5% | passes (`ir` check) | run 13, tile sign-off |
 | Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | both pass; tile clk insertion 176.6 to 241.9 ps at SS in the slow view | run 13, tile sign-off |
 | Cluster top cells | about 12,000 | 9,890 synthesized, 10,391 placed before scan, 15,501 routed | runs 22, 26 |
-| Channels between tiles | at most 12 um | 11.792 um between columns, 11.320 um between rows | run 22 |
+| Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows, with the 145.16 um tile (`make check-channels`) | run 28 |
 | SLVT share | at most 28% | 3.1% in the tile, 0.7% in the top, 2.9% flat (313,709 cells) | run 26 |
 | Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`); cluster 80 chains, longest 565, shift simulation passes (41,820 flops) | runs 13, 25, 26 |
 | Skew across the cluster | at most 100 ps | 255.9 ps on clk, 139.6 ps on ring_clk at SS (flat, routed) | run 26 |
