@@ -19,5 +19,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 25,2026-12-20,cluster,cts,27.8,0.0,14.5,,,15250,,scan restitched for 524-flop tile chains (80 chains, longest 565); trees against run 09 views; clk spread 209.8 ps at SS, 206 of it inside the tile
 26,2026-12-20,cluster,final,-59.3,-332.0,-37.2,0,0,15501,2380.6,routed clean in 2 h 49 min at 4 threads; sign-off slack misses on scan ports; ring_clk leaf slew 476 ps; IR 2.48% VDD 10.4% VSS
 27,2026-12-20,cluster,grt,5.2,,3.3,0,,,,early tile views from the clock-tree database; crossing bound at the mode period (shift setup +1141.8 ps); tile-boundary scan paths padded to 40 ps hold; far late registers buffered (clock pin slew 167.1 ps at TT); grid halo 0.81 um and denser M7 to M9 (VSS 0.98% and VDD 0.96%)
-28,2026-12-20,cluster,cts,80.5,0.0,14.8,,,15156,,final tile views of run 13; run 27 fixes; clk skew 147.0 ps at SS from the balance report (top 79 ps ahead of the tiles); not routed
+28,2026-12-20,cluster,cts,80.5,0.0,14.8,,,15156,,final tile views of run 13; run 27 fixes; skew estimate 96.2 ps on clk and 90.5 ps on ring_clk at SS after the root delay buffers (147.0 and 145.2 before); not routed
 13,2026-12-20,tile,route,-4.4,-4.4,4.3,0,0,37504,4985.3,clock gates cloned at 25 um; receive engines ungated; ICGx2 SLVT gates; setup repair at global route; drt clean in 69 min at 10 threads; sign-off -4.4 ps on 1 endpoint; 3 scan inputs unbuffered

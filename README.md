@@ -78,8 +78,9 @@ and the gate-level runs stopping on the router's assertion. Run 27 fixed the
 causes of the shift setup, boundary hold, leaf slew and VSS drop on early
 tile views, and the router's assertions now wait for a reset; none of these is
 signed off. Against the final tile views of run 13, the cluster's tree step
-leaves 147.0 ps between its own and the tiles' registers at SS, so the skew
-target needs a stronger balance. The ECO revision is not started. The design
+estimates 96.2 ps of skew on `clk` and 90.5 ps on `ring_clk` at SS (run 28,
+placement parasitics), which routing and flat timing have yet to confirm. The
+ECO revision is not started. The design
 is not signed off.
 
 ## RTL freeze
