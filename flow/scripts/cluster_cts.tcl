@@ -5,6 +5,10 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(FLOW_INPUT)
 read_sdc $::env(FLOW_SDC)
+# A tile's timing view gives its pins no slew limit, which left its scan inputs and scan enable
+# over 320 ps at the slow corner while repair_design saw nothing (run 28); the design-wide
+# limit covers them.
+set_max_transition 320 [current_design]
 source $::env(FLOW_KIT)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 
@@ -179,6 +183,60 @@ foreach name [dict keys $emptied] {
 }
 
 # ============================================================================
+# Long leaves
+# ============================================================================
+
+# The tree builder also stands some leaf buffers 45 to 80 um from all or part of their
+# registers, in the channel beside them, which gave 63 register clock pins over 60 ps of slew
+# at the typical corner (run 28, placement parasitics). Each register or clock gate more than
+# the reach from the buffer that drives it joins, with the others of its square, a buffer of
+# its own beside them, fed from that buffer's input net, so that it keeps the same number of
+# stages.
+set long_groups [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  if {[string match *_local_* [$net getName]]} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  lassign [$driver getAvgXY] - driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]] || [string match INV* [$master getName]]} continue
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} continue
+    dict lappend long_groups [list [$inst getName] [expr {$x / $leaf_square}] [expr {$y / $leaf_square}]] $iterm
+  }
+}
+set long_buffers 0
+dict for {key iterms} $long_groups {
+  set feed [[[$block findInst [lindex $key 0]] findITerm A] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  incr long_buffers
+  set buffer [odb::dbInst_create $block $local_master clock_near_$long_buffers]
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clock_near_${long_buffers}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+puts [format "cluster_cts: %d clock pins far from their leaf buffer, behind %d buffers of their own" \
+  [llength [concat {*}[dict values $long_groups]]] $long_buffers]
+
+# ============================================================================
 # Trunks
 # ============================================================================
 
@@ -230,8 +288,16 @@ proc trunk_node {clock columns from_x input level} {
   }
   set output [trunk_buffer ${clock}_trunk_${level}_[format %.0f $x] $x $channel_y $input]
 
+  # A leaf stood 57 um from each of its two tile pins, which then saw more than 60 ps of slew
+  # at the typical corner (run 28): each pin gets a buffer of its own in the channel beside it.
   if {[llength $columns] == 1} {
-    foreach iterm [lindex $columns 0 1] { $iterm connect $output }
+    set pin 0
+    foreach iterm [lindex $columns 0 1] {
+      set box [$iterm getBBox]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+      set pin_net [trunk_buffer ${clock}_trunk_${level}_[format %.0f $x]_pin[incr pin] $x $pin_y $output]
+      $iterm connect $pin_net
+    }
     return
   }
   set half [expr {[llength $columns] / 2}]

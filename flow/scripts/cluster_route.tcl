@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# A tile's timing view gives its pins no slew limit, which left its scan inputs and scan enable
+# over 320 ps at the slow corner while repair_design saw nothing (run 28); the design-wide
+# limit covers them.
+set_max_transition 320 [current_design]
 source $::env(FLOW_KIT)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 
