@@ -104,12 +104,12 @@ build/tile/5_1_grt.odb: build/tile/4_cts.odb flow/scripts/global_route.tcl
 build/tile/5_route.odb: build/tile/5_1_grt.odb flow/scripts/detail_route.tcl
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/5_2_route.log flow/scripts/detail_route.tcl
 
-# The last setup and hold misses are repaired on routed parasitics, and only the nets that the
-# repair touched are routed again. The stage stays out of the chain to the final database,
-# because its detailed route broke the connectivity of 5,471 nets and crashed (run 12).
-build/tile/5_3_eco.odb: build/tile/5_route.odb flow/scripts/eco.tcl flow/scripts/report_stage.tcl
-	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) FLOW_SIGNAL_LAYERS=M2-M6 \
-	  FLOW_CLOCK_LAYERS=M4-M6 $(OPENROAD) -log build/tile/5_3_eco.log flow/scripts/eco.tcl
+# The last setup and hold misses are repaired on routed parasitics, the scan inputs get their
+# port buffers, and only the nets that the edits touched are routed again.
+build/tile/5_3_eco.odb: build/tile/5_route.odb flow/scripts/eco.tcl flow/scripts/tile_eco.tcl flow/scripts/report_stage.tcl \
+                        constraints/tile.sdc
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) FLOW_SIGNAL_LAYERS=M2-M6 FLOW_CLOCK_LAYERS=M4-M6 \
+	  FLOW_ECO_HOOK=flow/scripts/tile_eco.tcl $(OPENROAD) -log build/tile/5_3_eco.log flow/scripts/eco.tcl
 
 build/tile/6_final.odb: build/tile/5_route.odb flow/scripts/final.tcl
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/6_final.log flow/scripts/final.tcl
