@@ -103,15 +103,15 @@ reports 402 markers, although that route ended with none. Most lie on the
 borders of the router's 27.93 um workers (x = 27.918 and 55.848 um, for
 example), so every reroute of this database starts with them.
 
-=========================  ======
+=========================  =======
 Rule (DRT)                 Markers
-=========================  ======
+=========================  =======
 Lef58EolKeepOut            274
 Metal Spacing              59
 Corner Spacing             31
 Lef58SpacingEndOfLine      26
 Min Width                  12
-=========================  ======
+=========================  =======
 
 5 What failed or went unchecked
 ===============================
