@@ -1869,7 +1869,9 @@ module cluster_tb;
       bus.s_axis_tvalid <= 1'b0;
     end
 
-    if (bus.m_axis_tvalid && bus.m_axis_tready) bench.egress_taken(bus.m_axis_tdata, bus.m_axis_tlast);
+    // The egress register holds its power-up state until the reset reaches it, so nothing is
+    // taken while rst_n is low; the reset monitor below bounds that window.
+    if (bus.rst_n && bus.m_axis_tvalid && bus.m_axis_tready) bench.egress_taken(bus.m_axis_tdata, bus.m_axis_tlast);
     bus.m_axis_tready <= !bench.idle_draw(bench.sink_stall_percent);
   end
 

@@ -69,11 +69,16 @@ module tile_router_output (
   // Checks
   // ==========================================================================
 
-  // The checks start once a reset has been seen: at power-up the cluster's reset pipeline
-  // reaches the tile some cycles late, and until then the state is arbitrary.
-  logic checks_on = 1'b0;
+  // The checks start after five reset cycles in a row. At power-up the cluster's reset leaf
+  // shows the tile up to four cycles of arbitrary values before the real reset arrives, and a
+  // one-cycle low among them left the checks armed on arbitrary state (cluster gate-level run
+  // from seed 2, run 29).
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on    = 1'b0;
   always @(posedge clk) begin
-    if (!rst_n) checks_on <= 1'b1;
+    if (rst_n) reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7) reset_cycles <= reset_cycles + 3'd1;
+    if (!rst_n && reset_cycles >= 3'd4) checks_on <= 1'b1;
   end
 
   always @(posedge clk) begin
