@@ -101,7 +101,10 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Sign-off timing of ``shift`` at FF at both levels; scan shift
        simulation. Tile (run 13): ``shift`` passes setup (+6.37 ns) and hold
        (+7.7 ps at SS, +4.3 ps at FF) in sign-off, and all ten chains shift on
-       the routed netlist. Cluster: see the run records.
+       the routed netlist. Cluster (run 29): ``shift`` passes setup at every
+       corner and misses hold by 39.8 ps at FF on 71 endpoints, the same late
+       top registers as in ``func``; all 80 chains shift on the routed
+       netlists.
    * - R11
      - The route lookup does not fit a 60% input budget on the links.
      - Serious

@@ -21,4 +21,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 27,2026-12-20,cluster,grt,5.2,,3.3,0,,,,early tile views from the clock-tree database; crossing bound at the mode period (shift setup +1141.8 ps); tile-boundary scan paths padded to 40 ps hold; far late registers buffered (clock pin slew 167.1 ps at TT); grid halo 0.81 um and denser M7 to M9 (VSS 0.98% and VDD 0.96%)
 28,2026-12-20,cluster,cts,80.5,0.0,14.8,,,15156,,final tile views of run 13; run 27 fixes; skew estimate 96.2 ps on clk and 90.5 ps on ring_clk at SS after the root delay buffers (147.0 and 145.2 before); not routed
 13,2026-12-20,tile,route,-4.4,-4.4,4.3,0,0,37504,4985.3,clock gates cloned at 25 um; receive engines ungated; ICGx2 SLVT gates; setup repair at global route; drt clean in 69 min at 10 threads; sign-off -4.4 ps on 1 endpoint; 3 scan inputs unbuffered
+29,2026-12-20,cluster,final,-39.1,-74.1,-39.8,0,0,16213,2489.5,own buffers for long clock leaves and each tile clock pin; 320 ps limit on tile pins; drt clean in 1 h 35 min at 10 threads; sign-off FAIL (23 pass; ir and clock slew now pass); flat skew 151.2 ps clk and 168.0 ps ring_clk at SS; flat setup -90.6 ps SS and hold -39.8 ps FF
 30,2026-12-20,tile,eco,5.4,,10.1,,733,37562,,ECO stage on run 13 with extraction in its own session; 3 scan-input buffers and 55 hold buffers added; 1 cell resized and 3 swapped to SLVT; no other cell moved; slack estimated on run 13 wires; reroute 852 and 733 markers after passes 0 and 1 (about 40 min each at 4 threads) then DRT-1231 restarted it; stopped; not in the chain

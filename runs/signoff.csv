@@ -1,19 +1,19 @@
 name,figure,value
 cluster,bench_egress_beats_pct,100
 cluster,bench_ingress_beats_pct,100
-cluster,cell_area_um2,2380.58
-cluster,core_area_um2,151476
-cluster,die_area_um2,153480
+cluster,cell_area_um2,2489.48
+cluster,core_area_um2,152395
+cluster,die_area_um2,154409
 cluster,excepted_endpoints,738
 cluster,exceptions,7
-cluster,hold_slack_ns,-0.037189
-cluster,max_delays_ns,1.176
+cluster,hold_slack_ns,-0.039814
+cluster,max_delays_ns,11.176
 cluster,period_ns,1.176
-cluster,power_mw,277.343
-cluster,setup_slack_ns,-2.90971
+cluster,power_mw,289.552
+cluster,setup_slack_ns,-0.039069
 cluster,synth_cells,9882
 cluster,timed_endpoints,17470
-cluster,wire_length_um,208322
+cluster,wire_length_um,209265
 tile,bench_mac_busy_pct,100
 tile,bench_tile_latency_cycles,3
 tile,cell_area_um2,4985.3

@@ -13,7 +13,11 @@ and the cluster is the second level.
 
 The picture shows the routed and filled tile (145.16 x 104.16 um) of run 13:
 the instruction SRAM at the south-west, bank A and bank W in two columns, and
-logic, mostly covered by fill, between them.
+logic, mostly covered by fill, between them. The routed cluster of run 29
+(664.64 x 232.32 um) holds the eight tiles in two rows of four, with the top's
+logic in the channels and the west strip.
+
+<img src="doc/images/cluster/6_final.png" width="640" alt="Routed cluster">
 
 ## Targets and results
 
@@ -22,13 +26,13 @@ far and the run that made it. Runs are recorded in `runs/` (`runs/runs.csv`
 and one record each), and `signoff run` figures in `runs/signoff.csv`. The
 tile's figures come from run 13, built by `make tile` from commit `6cbf50c`
 (the RTL of commit `5731cf9`), and its sign-off figures from `signoff run` on
-that layout. The bench figures come from `signoff run --only bench` on commit
-`5731cf9`. The cluster figures come from run 26 (flow of commit `6a9e246`,
-trees balanced against tile views from the global-route database of run 09),
-and the flat figures from `make cluster-checks` on it. Run 27 fixed the
-cluster's own misses on early tile views, up to global route, and is not yet
-signed off. Timing through the SRAMs rests on their typical-only views and is
-an estimate.
+that layout. The cluster's figures come from run 29, built from the placed
+database of run 28 by the flow of commit `affc7e0` against the final views of
+run 13, with `signoff run --record` and `make cluster-checks` on it; the
+figures of the gate-level runs come from `signoff run --only
+lock,design,bench,gatesim` on commit `e9da849`. The bench figures come from
+`signoff run --only bench`. Timing through the SRAMs rests on their
+typical-only views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,15 +47,17 @@ an estimate.
 | Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck) | run 13, tile sign-off |
 | Tile IR drop | 1.5% | passes (`ir` check) | run 13, tile sign-off |
 | Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | both pass; tile clk insertion 176.6 to 241.9 ps at SS in the slow view | run 13, tile sign-off |
-| Cluster top cells | about 12,000 | 9,890 synthesized, 10,391 placed before scan, 15,501 routed | runs 22, 26 |
-| Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows, with the 145.16 um tile (`make check-channels`) | run 28 |
-| SLVT share | at most 28% | 3.1% in the tile, 0.7% in the top, 2.9% flat (313,709 cells) | run 26 |
-| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`); cluster 80 chains, longest 565, shift simulation passes (41,820 flops) | runs 13, 25, 26 |
-| Skew across the cluster | at most 100 ps | 255.9 ps on clk, 139.6 ps on ring_clk at SS (flat, routed) | run 26 |
-| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | stream and ring ports met at SS; setup misses only on scan inputs into the tiles (-59.3 ps, 8 endpoints) | cluster sign-off |
-| Cluster timing, SS and FF | slack >= 0 | flat: setup -129.8 ps at SS (inside the tiles), hold -44.6 ps at FF; cluster sign-off hold -37.2 ps at FF | run 26 |
-| Cluster IR drop | 1.5% | 2.48% on VDD, 10.4% on VSS (run 26); 0.96% and 0.98% estimated at global route after the grid fix (run 27) | cluster sign-off, run 27 |
-| Sign-off | SIGNOFF PASS at every level | tile (run 13): SIGNOFF OPEN, 26 checks pass; slack (-4.4 ps) and electrical (three unbuffered scan inputs) pending; cluster (run 26): SIGNOFF FAIL, 22 checks pass, DRC and LVS among them | tile and cluster sign-off |
+| Cluster top cells | about 12,000 | 9,882 synthesized, 16,213 routed | run 29 |
+| Cluster DRC and LVS | clean | clean | run 29, cluster sign-off |
+| Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 29 |
+| SLVT share | at most 28% | 3.8% in the tile, 0.4% in the top, 3.7% flat (316,245 cells) | run 29 |
+| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | runs 13, 29 |
+| Skew across the cluster | at most 100 ps | 151.2 ps on clk, 168.0 ps on ring_clk at SS; 105.2 and 135.5 ps at FF (flat, routed) | run 29 |
+| Cluster clocks | clock slew 60 ps at TT, port skew | pass | run 29, cluster sign-off |
+| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | stream and ring ports met; setup misses only on scan inputs into the tiles (-39.1 ps, 2 endpoints) | run 29, cluster sign-off |
+| Cluster timing, SS and FF | slack >= 0 | sign-off: setup -39.1 ps at SS, hold -39.8 ps at FF (71 endpoints); flat: setup -90.6 ps at SS, hold -39.8 ps at FF | run 29 |
+| Cluster IR drop | 1.5% | passes (`ir` check) | run 29, cluster sign-off |
+| Sign-off | SIGNOFF PASS at every level | tile (run 13): SIGNOFF OPEN, 26 checks pass, slack and electrical pending; cluster (run 29): SIGNOFF FAIL, 23 checks pass, with IR drop and clock slew failing only because their pending rows had become obsolete; gate-level runs, slack, slew and the tile's level open | tile and cluster sign-off |
 
 ## Status
 
@@ -60,42 +66,39 @@ of both levels, frozen; the Murphi models of the link and the router pipeline
 (`make model`); both self-checking benches with all four figures at their
 targets; coverage (98.8% of lines and 98.3% of branches at the tile, 99.0%
 and 98.6% at the cluster) and mutants (30 of 30 and 20 of 20 caught at both
-levels), both in CI; the constraints of both levels in both modes; the tile
-through routing, GDS, its abstract and its three timing views, with DRC, LVS,
-IR drop, equivalence, gate-level simulation, mutants, port skew and clock slew
-passing. The tile's clock gates are cloned by location, so its registers
-spread over 56.3 ps after the tree instead of 192.9 ps (run 13).
+levels), both in CI; the constraints of both levels in both modes; both levels
+through routing and GDS with DRC, LVS, IR drop, equivalence, placement,
+routing, crossings, power and the clock checks passing; the tile's abstract
+and its three timing views; the scan shift simulation and the reset X check at
+both levels.
 
-Open, each with its figure in `signoff/pending`: the tile misses the period
+Open, each with its figure in `signoff/pending`. The tile misses the period
 by 4.4 ps at one endpoint, and three of its scan inputs reach their first flop
-without a buffer, because the chains are stitched after the ports are
-buffered; the ECO stage on the routed database stays out of the chain since
-its reroute crashed (run 12). The cluster has not been built again on the
-tile of run 13. Its last sign-off (run 26) stands with its misses: flat skew
-255.9 ps on `clk` against 100 ps, scan inputs missing setup and hold into the
-tiles, `ring_clk` leaf slew of 476 ps, IR drop of 10.4% on VSS, flat timing,
-and the gate-level runs stopping on the router's assertion. Run 27 fixed the
-causes of the shift setup, boundary hold, leaf slew and VSS drop on early
-tile views, and the router's assertions now wait for a reset; none of these is
-signed off. Against the final tile views of run 13, the cluster's tree step
-estimates 96.2 ps of skew on `clk` and 90.5 ps on `ring_clk` at SS (run 28,
-placement parasitics), which routing and flat timing have yet to confirm. The
-ECO revision is not started. The design
-is not signed off.
+without a buffer. The ECO stage that adds those buffers and repairs timing on
+the routed database stays out of the chain, because its reroute has not yet
+ended (run 30). The cluster misses hold by up to 39.8 ps at FF and setup by
+39.1 ps on two scan inputs, 45 pins are over the slew limit on routed
+parasitics, and flat skew is 151.2 ps on `clk` and 168.0 ps on `ring_clk`,
+because the tree was balanced on placement estimates and no stage yet
+balances and repairs on routed parasitics. The gate-level runs pass from
+every random state, but from all ones the host receives one extra response
+byte after reset, whose cause is not found. The ECO revision is not started. The design is not signed off.
 
 ## RTL freeze
 
 The RTL is frozen at commit `f6b7fb9`. After it, an RTL change needs a reason
-from a report, a review or a failing test. One change followed: the buffer
-manager's update-stage declarations moved ahead of their first use, and its
-size select was rewritten, because Icarus refused to compile the reset
-check's tile (`make check-reset-x`); the logic is unchanged, and the layouts
+from a report, a review or a failing test. Three changes followed. In the
+first, the buffer manager's update-stage declarations moved ahead of their
+first use, and its size select was rewritten, because Icarus refused to
+compile the reset check's tile (`make check-reset-x`); the logic is unchanged, and the layouts
 and sign-off runs above are of the frozen RTL. A second change starts the
 router's assertions only after a reset has been seen, because the cluster's
 gate-level runs stopped on the one-hot check while the top's reset pipeline
-had not yet reached the tiles (run 26). The check's register drives no logic
-and synthesis removes it. The table gives the cell counts and die areas at the
-freeze.
+had not yet reached the tiles (run 26). A third change arms those
+assertions only after five reset cycles in a row, because one low cycle of
+the tile's reset leaf at power-up armed them on arbitrary state (run 29). The
+assertions' registers drive no logic and synthesis removes them. The table
+gives the cell counts and die areas at the freeze.
 
 | Level | Synthesized cells | Placed cells | Die |
 |---|---|---|---|
@@ -134,4 +137,4 @@ built-in `read_slang`, Verilator 5, Icarus Verilog, KLayout, and, for
 | `make synth`, `make place` | Synthesis and placement of both levels |
 | `make signoff` | Every level from a clean checkout to GDS, then the full sign-off and the project's own scripts |
 | `make cluster-checks` | The project's flat timing, flat skew, channel, SLVT share, reset and scan shift checks on the routed cluster |
-| `make tile-eco`, `make cluster-eco` | The routed-database ECO stages, outside the chain to GDS until their reroute keeps connectivity (run 12) |
+| `make tile-eco`, `make cluster-eco` | The routed-database ECO stages, outside the chain to GDS until their reroute has been seen to end clean (runs 12, 30) |
