@@ -103,7 +103,11 @@ reset is asserted.
 Assertion and release both reach the logic four cycles after the pin, give or
 take one cycle of synchronizer sampling. A reset pulse must last at least three
 cycles of its clock, which gives the synchronizer at least two clean
-sampling edges inside the pulse. Because all link partners in the cluster are
+sampling edges inside the pulse. The first reset after power-up must last at
+least six cycles of its clock. Until the assertion reaches the logic, the
+ports show the registers' power-up state, and a shorter first pulse can end
+before that, so that a power-up value such as a stray ``ring_rsp_valid`` byte
+appears after the pin is released. Because all link partners in the cluster are
 reset through the same leaf depth, no flit is half sent across a link at
 reset.
 

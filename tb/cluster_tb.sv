@@ -330,10 +330,12 @@ class cluster_bench;
     repeat (count) @(posedge vif.ring_clk);
   endtask
 
+  // Each test starts from power-up, so the pulse outlasts the four cycles that the assertion
+  // takes to reach the logic (specification, section 2.2).
   task reset_both();
     vif.rst_n      = 1'b0;
     vif.ring_rst_n = 1'b0;
-    wait_ring_cycles(4);
+    wait_ring_cycles(6);
     #1.3;
     vif.rst_n      = 1'b1;
     vif.ring_rst_n = 1'b1;
