@@ -94,21 +94,33 @@ start after five reset cycles in a row, and they still drive nothing that synthe
 
 With both fixes, ``signoff run --only lock,design,bench,gatesim`` passes the bench on RTL and
 all 72 gate-level runs from the three random states, on both netlists. The 24 runs from all
-ones fail::
+ones failed::
 
     ERROR 398.300 ns: ring response 000000080040ff does not answer request 00000001080080
 
-The host receives one extra leading response byte (0xff) after reset, and every later response
-is shifted by one byte. RTL from all ones does not show it, and the cause is not found.
+A monitor on the ring ports showed the cause. The bench held both resets for four ring cycles
+and 1.3 ns, while the assertion takes four cycles to reach the logic. The pin was therefore
+released one edge before the ring master's registers were first reset, and at that edge the
+host sampled ``ring_rsp_valid`` and ``ring_rsp_data`` (0xff) at their power-up values::
+
+    MON 38.3 rst 0 rsp_v 1 rsp_d 60
+    MON 48.3 rst 1 rsp_v 1 rsp_d ff
+    MON 58.3 rst 1 rsp_v 0 rsp_d 00
+
+With synchronous resets no logic can hide the power-up state before the reset arrives, so the
+specification (section 2.2) now requires the first reset after power-up to last at least six
+cycles, and each bench run, which starts from power-up, holds it for six ring cycles. All 24
+items then pass (96 runs), and the pending row is removed.
 
 Sign-off
 --------
 
 ``signoff run --record`` gave SIGNOFF FAIL with 23 checks passing, DRC (80 min) and LVS among
 them. Two checks failed only because their pending rows had become obsolete: the IR drop
-(cluster:ir) and the clock slew (cluster:clocks:slew) now pass, and both rows are removed.
-``levels`` stays open because the tile's own sign-off is OPEN. The slack, slew and gate-level
-misses stand in ``signoff/pending`` with the figures above. ``make cluster-checks`` passed the
+(cluster:ir) and the clock slew (cluster:clocks:slew) now pass, and both rows are removed;
+``signoff run --only ir,clocks,levels`` on the same layout then passed both. ``levels`` stays
+open because the tile's own sign-off is OPEN. The gate-level runs of this sign-off used the
+bench before the fixes above and failed. The slack and slew misses stand in ``signoff/pending`` with the figures above. ``make cluster-checks`` passed the
 channel, SLVT share, reset X and scan shift checks (80 chains, 41,820 flops) and failed flat
 timing and flat skew.
 

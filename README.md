@@ -30,7 +30,8 @@ that layout. The cluster's figures come from run 29, built from the placed
 database of run 28 by the flow of commit `affc7e0` against the final views of
 run 13, with `signoff run --record` and `make cluster-checks` on it; the
 figures of the gate-level runs come from `signoff run --only
-lock,design,bench,gatesim` on commit `e9da849`. The bench figures come from
+lock,design,bench,gatesim` on commit `3506373`; the tile's sign-off was run
+again on the RTL of commit `e9da849` with the same result. The bench figures come from
 `signoff run --only bench`. Timing through the SRAMs rests on their
 typical-only views and is an estimate.
 
@@ -57,7 +58,7 @@ typical-only views and is an estimate.
 | Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | stream and ring ports met; setup misses only on scan inputs into the tiles (-39.1 ps, 2 endpoints) | run 29, cluster sign-off |
 | Cluster timing, SS and FF | slack >= 0 | sign-off: setup -39.1 ps at SS, hold -39.8 ps at FF (71 endpoints); flat: setup -90.6 ps at SS, hold -39.8 ps at FF | run 29 |
 | Cluster IR drop | 1.5% | passes (`ir` check) | run 29, cluster sign-off |
-| Sign-off | SIGNOFF PASS at every level | tile (run 13): SIGNOFF OPEN, 26 checks pass, slack and electrical pending; cluster (run 29): SIGNOFF FAIL, 23 checks pass, with IR drop and clock slew failing only because their pending rows had become obsolete; gate-level runs, slack, slew and the tile's level open | tile and cluster sign-off |
+| Sign-off | SIGNOFF PASS at every level | tile (run 13): SIGNOFF OPEN, 26 checks pass, slack and electrical pending; cluster (run 29): SIGNOFF FAIL, 23 checks pass, with IR drop and clock slew failing only because their pending rows had become obsolete (both pass on their own); slack, slew and the tile's level open; the gate-level runs pass on commit `3506373` | tile and cluster sign-off |
 
 ## Status
 
@@ -69,8 +70,8 @@ and 98.6% at the cluster) and mutants (30 of 30 and 20 of 20 caught at both
 levels), both in CI; the constraints of both levels in both modes; both levels
 through routing and GDS with DRC, LVS, IR drop, equivalence, placement,
 routing, crossings, power and the clock checks passing; the tile's abstract
-and its three timing views; the scan shift simulation and the reset X check at
-both levels.
+and its three timing views; the scan shift simulation, the reset X check and
+the gate-level runs at both levels (the cluster's on commit `3506373`).
 
 Open, each with its figure in `signoff/pending`. The tile misses the period
 by 4.4 ps at one endpoint, and three of its scan inputs reach their first flop
@@ -80,9 +81,7 @@ ended (run 30). The cluster misses hold by up to 39.8 ps at FF and setup by
 39.1 ps on two scan inputs, 45 pins are over the slew limit on routed
 parasitics, and flat skew is 151.2 ps on `clk` and 168.0 ps on `ring_clk`,
 because the tree was balanced on placement estimates and no stage yet
-balances and repairs on routed parasitics. The gate-level runs pass from
-every random state, but from all ones the host receives one extra response
-byte after reset, whose cause is not found. The ECO revision is not started. The design is not signed off.
+balances and repairs on routed parasitics. The ECO revision is not started. The design is not signed off.
 
 ## RTL freeze
 
