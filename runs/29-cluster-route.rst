@@ -77,8 +77,10 @@ buffers (``u_regs/acc_rdata``) and behind the ring master's clock gates
 The flat skew is far above the tree step's estimate. On routed parasitics the top's
 registers arrive earlier than estimated (mean 677.7 ps at SS against 708.3) and the tiles'
 later (750.9 against 725.8), so the root delay buffers that balanced the estimate leave 73 ps
-between the means. The top's own spread on ``ring_clk`` (512.7 to 680.7 ps) exceeds the limit
-alone.
+between the means. The top's own spread exceeds the limit on both clocks (``clk`` 639.5 to
+765.1 ps, ``ring_clk`` 512.7 to 680.7 ps), so balancing the roots again on routed parasitics
+cannot close the skew by itself. The late ends are the near buffers and the gated ring master
+registers named above.
 
 Gate-level simulation
 ---------------------

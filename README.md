@@ -31,8 +31,8 @@ database of run 28 by the flow of commit `affc7e0` against the final views of
 run 13, with `signoff run --record` and `make cluster-checks` on it; the
 figures of the gate-level runs come from `signoff run --only
 lock,design,bench,gatesim` on commit `3506373`; the tile's sign-off was run
-again on the RTL of commit `e9da849` with the same result. The bench figures come from
-`signoff run --only bench`. Timing through the SRAMs rests on their
+again on the RTL of commit `e9da849` with the same result. The bench
+figures come from `signoff run --only bench`. Timing through the SRAMs rests on their
 typical-only views and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -81,7 +81,8 @@ ended (run 30). The cluster misses hold by up to 39.8 ps at FF and setup by
 39.1 ps on two scan inputs, 45 pins are over the slew limit on routed
 parasitics, and flat skew is 151.2 ps on `clk` and 168.0 ps on `ring_clk`,
 because the tree was balanced on placement estimates and no stage yet
-balances and repairs on routed parasitics. The ECO revision is not started. The design is not signed off.
+balances and repairs on routed parasitics. The ECO revision is not started.
+The design is not signed off.
 
 ## RTL freeze
 
@@ -89,8 +90,8 @@ The RTL is frozen at commit `f6b7fb9`. After it, an RTL change needs a reason
 from a report, a review or a failing test. Three changes followed. In the
 first, the buffer manager's update-stage declarations moved ahead of their
 first use, and its size select was rewritten, because Icarus refused to
-compile the reset check's tile (`make check-reset-x`); the logic is unchanged, and the layouts
-and sign-off runs above are of the frozen RTL. A second change starts the
+compile the reset check's tile (`make check-reset-x`); the logic is
+unchanged, and the layouts and sign-off runs above are of the frozen RTL. A second change starts the
 router's assertions only after a reset has been seen, because the cluster's
 gate-level runs stopped on the one-hot check while the top's reset pipeline
 had not yet reached the tiles (run 26). A third change arms those
