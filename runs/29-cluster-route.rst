@@ -134,4 +134,6 @@ run, so the skew, hold and slew misses above are those of the tree step's balanc
 global-route repair. A trial of the tree step outside the chain moved the 12 clock gates that
 stood far from their leaf buffer to that buffer's input net, instead of behind a near buffer,
 and gave estimates of 79.0 ps on ``clk`` and 101.6 ps on ``ring_clk``; hanging the small gated
-trees directly on their gates made both worse (111.4 and 111.1 ps). Neither is in the flow.
+trees directly on their gates made both worse (111.4 and 111.1 ps), and sink clustering within
+25 um still left 208 registers far from their leaf buffer (86.0 and 94.7 ps). None is in the
+flow.
