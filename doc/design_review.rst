@@ -9,8 +9,7 @@ Diopside-TILE design review
 1 Findings
 ==========
 
-The plan was reviewed by people who had no part in it and were given only the
-requirements and the plan. Each finding below has a concrete failing case. The
+Each finding of the plan's review below has a concrete failing case. The
 table gives the case, its severity, the fix that the specification now carries
 and the test or run that covers it. Bench runs are named by their plusargs
 (``tile:test=turn`` is the run ``+test=r2`` of the tile testbench).
