@@ -62,19 +62,31 @@ build/cluster/6_route.odb: build/cluster/5_cts.odb flow/scripts/cluster_route.tc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_route.log flow/scripts/cluster_route.tcl
 
-# The routed top is balanced again against the final tile views, and its last setup and hold
-# misses are repaired on routed parasitics. Like the tile's, the stage stays out of the chain
-# to the final database until its detailed route keeps connectivity (run 12).
-build/cluster/6_eco.odb: build/cluster/6_route.odb flow/scripts/eco.tcl flow/scripts/cluster_eco_balance.tcl \
-                         flow/scripts/cluster_balance.tcl $(CLUSTER_TILE_VIEWS)/tile_slow.lib \
-                         $(CLUSTER_TILE_VIEWS)/tile_fast.lib constraints/cluster.sdc
-	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc FLOW_REPORTS=build/cluster $(CLUSTER_LIBRARIES) \
-	  FLOW_TILE_LIB_SLOW=$(CLUSTER_TILE_VIEWS)/tile_slow.lib FLOW_TILE_LIB_FAST=$(CLUSTER_TILE_VIEWS)/tile_fast.lib \
-	  FLOW_ECO_HOOK=flow/scripts/cluster_eco_balance.tcl FLOW_SETUP_LOW=scan_en FLOW_SETUP_MARGIN=10 \
-	  FLOW_HOLD_MARGIN=15 FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 \
+# Two ECO rounds on the routed top, each routing only the nets that it touched. The first
+# removes buffers without loads and relays clock pins at the end of long nets; the second
+# balances the top's registers and the tile pins on the first round's routed parasitics, and
+# repairs slew, setup and hold. The top's rounds freeze every net they leave alone: the clock
+# nets of round 1 reach about 3,000 register pins, and with the routed nets beside those pins
+# left open (4,129 of them) the router's first pass ran 25 minutes; the router does not hold its
+# new wires to every rule against frozen ones (run 31), which the routing check judges.
+CLUSTER_ECO = FLOW_SDC=constraints/cluster.sdc FLOW_REPORTS=build/cluster $(CLUSTER_LIBRARIES) \
+              FLOW_TILE_LIB_SLOW=$(CLUSTER_TILE_VIEWS)/tile_slow.lib FLOW_TILE_LIB_FAST=$(CLUSTER_TILE_VIEWS)/tile_fast.lib \
+              FLOW_SETUP_LOW=scan_en FLOW_SETUP_MARGIN=10 FLOW_HOLD_MARGIN=15 \
+              FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 FLOW_ECO_HALO=-1
+
+build/cluster/6_eco1.odb: build/cluster/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
+                          flow/scripts/cluster_clock_repair.tcl $(CLUSTER_TILE_VIEWS)/tile_slow.lib \
+                          $(CLUSTER_TILE_VIEWS)/tile_fast.lib constraints/cluster.sdc
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(CLUSTER_ECO) FLOW_ECO_HOOK=flow/scripts/cluster_clock_repair.tcl FLOW_ECO_REPAIR=0 \
+	  $(CLUSTER_OPENROAD) -log build/cluster/6_eco1.log flow/scripts/eco.tcl
+
+build/cluster/6_eco.odb: build/cluster/6_eco1.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
+                         flow/scripts/cluster_eco_balance.tcl flow/scripts/cluster_balance.tcl \
+                         $(CLUSTER_TILE_VIEWS)/tile_slow.lib $(CLUSTER_TILE_VIEWS)/tile_fast.lib constraints/cluster.sdc
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(CLUSTER_ECO) FLOW_ECO_HOOK=flow/scripts/cluster_eco_balance.tcl FLOW_ECO_DESIGN=1 \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_eco.log flow/scripts/eco.tcl
 
-build/cluster/6_final.odb: build/cluster/6_route.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
+build/cluster/6_final.odb: build/cluster/6_eco.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_final.log flow/scripts/cluster_final.tcl
 

@@ -105,16 +105,16 @@ build/tile/5_route.odb: build/tile/5_1_grt.odb flow/scripts/detail_route.tcl
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/5_2_route.log flow/scripts/detail_route.tcl
 
 # The last setup and hold misses are repaired on routed parasitics, the scan inputs get their
-# port buffers, and only the nets that the edits touched are routed again. The stage stays out
-# of the chain to the final database until its reroute has been seen to end clean. Each pass of
-# the router covers the whole tile (about 40 minutes at 4 threads), and in run 30 a DRT-1231 in
-# the third pass started the route over.
-build/tile/5_3_eco.odb: build/tile/5_route.odb flow/scripts/eco.tcl flow/scripts/tile_eco.tcl flow/scripts/report_stage.tcl \
+# port buffers, and only the nets that the edits touched are routed again; every other net is
+# frozen for that route (route_frozen.tcl).
+build/tile/5_3_eco.odb: build/tile/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
+                        flow/scripts/tile_eco.tcl \
+                        flow/scripts/report_stage.tcl \
                         constraints/tile.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) FLOW_SIGNAL_LAYERS=M2-M6 FLOW_CLOCK_LAYERS=M4-M6 \
 	  FLOW_ECO_HOOK=flow/scripts/tile_eco.tcl $(OPENROAD) -log build/tile/5_3_eco.log flow/scripts/eco.tcl
 
-build/tile/6_final.odb: build/tile/5_route.odb flow/scripts/final.tcl
+build/tile/6_final.odb: build/tile/5_3_eco.odb flow/scripts/final.tcl
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/6_final.log flow/scripts/final.tcl
 
 build/tile/6_final.def build/tile/6_final.v build/tile/6_final.spef: build/tile/6_final.odb

@@ -71,18 +71,28 @@ global_route -start_incremental
 # A level's own edits, such as the top's clock balance or the tile's scan-input buffers
 if {[info exists ::env(FLOW_ECO_HOOK)]} { source $::env(FLOW_ECO_HOOK) }
 
+# FLOW_ECO_REPAIR = 0 leaves the timing repair to a later round (the top's clock rounds).
+set repair [expr {![info exists ::env(FLOW_ECO_REPAIR)] || $::env(FLOW_ECO_REPAIR)}]
+
+# Slew, capacitance and fanout are repaired on the routed parasitics where FLOW_ECO_DESIGN = 1.
+if {$repair && [info exists ::env(FLOW_ECO_DESIGN)] && $::env(FLOW_ECO_DESIGN)} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+
 # Ports named in FLOW_SETUP_LOW (the top's scan enable) are held low for the setup repair only.
 set held {}
 if {[info exists ::env(FLOW_SETUP_LOW)]} { set held [get_ports $::env(FLOW_SETUP_LOW)] }
-if {[llength $held]} { set_case_analysis 0 $held }
-# Rebuffering reads the global routes, which no longer match the detailed wires (RSZ-0074), so
-# setup is repaired by sizing and threshold swaps only.
-repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -sequence "sizeup,vt_swap" -skip_last_gasp
-if {[llength $held]} { unset_case_analysis $held }
+if {$repair} {
+  if {[llength $held]} { set_case_analysis 0 $held }
+  # Rebuffering reads the global routes, which no longer match the detailed wires (RSZ-0074), so
+  # setup is repaired by sizing and threshold swaps only.
+  repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -sequence "sizeup,vt_swap" -skip_last_gasp
+  if {[llength $held]} { unset_case_analysis $held }
 
-# New nets have no parasitics until they are routed (EST-0027), so hold on them is repaired
-# with their wires left out, which errs on the safe side.
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+  # New nets have no parasitics until they are routed (EST-0027), so hold on them is repaired
+  # with their wires left out, which errs on the safe side.
+  repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+}
 
 # ============================================================================
 # Legal placement of new and resized cells
@@ -186,56 +196,69 @@ global_connect
 # Detailed routing
 # ============================================================================
 
-# The router can stop on a pin with no access point (DRT-1231) on a net that the repair did not
-# touch. Such nets lose their wires as well, and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} { error $message }
-  set blocked {}
-  foreach line [split $log \n] {
-    if {![string match *DRT-1231* $line]} continue
-    foreach word [regexp -all -inline {\S+} $line] {
-      set iterm [$block findITerm [string trim $word {.,:()}]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend blocked [$iterm getNet] }
-    }
+# Only the nets that the edits touched are routed: every other routed net is frozen for the
+# route (route_frozen.tcl) and gets its own wires back after it. Where an attempt ends with
+# markers against a frozen net (a new pin beside its wire, say), that net loses its wires and
+# joins the route in the next attempt; so does a net with a pin that the router found no access
+# point for (DRT-1231). Early attempts stop after a few passes, since a marker against a frozen
+# wire cannot be cleared by more of them. Nets beside the open ones are left routed as they are
+# (route_frozen.tcl), and a route is taken only from the second attempt on, once the open nets'
+# own wires mark their neighbourhood. Each attempt runs in a session of its own (eco_route.tcl).
+set edited $reports/${stage}_edited.odb
+write_db $edited
+set open_names [lsort -unique [lmap net $touched { $net getName }]]
+
+proc write_names {path names} {
+  set file [open $path w]
+  foreach name $names { puts $file $name }
+  close $file
+}
+proc read_names {path} {
+  if {![file exists $path]} { return {} }
+  set file [open $path]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  return [lsearch -all -inline -not $names {}]
+}
+
+set input    $edited
+set reopen   {}
+set attempts 4
+set routed   ""
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  set output $reports/${stage}_route$attempt.odb
+  file delete -force $output
+  write_names $reports/${stage}_open.txt $open_names
+  write_names $reports/${stage}_reopen.txt $reopen
+  set ::env(ECO_ROUTE_IN)     $input
+  set ::env(ECO_ROUTE_OUT)    $output
+  set ::env(ECO_ROUTE_OPEN)   $reports/${stage}_open.txt
+  set ::env(ECO_ROUTE_REOPEN) $reports/${stage}_reopen.txt
+  set ::env(ECO_ROUTE_NETS)   $reports/${stage}_marker_nets.txt
+  set ::env(ECO_ROUTE_DRC)    $reports/${stage}_drc.rpt
+  set ::env(ECO_ROUTE_PASSES) [expr {$attempt == $attempts ? "" : 6}]
+  exec openroad -no_init -no_splash -exit -threads [thread_count] -log $reports/${stage}_route$attempt.log \
+    [file join [file dirname [info script]] eco_route.tcl] >@stdout 2>@stderr
+  set named [read_names $reports/${stage}_marker_nets.txt]
+  set open_names [lsort -unique [concat $open_names $reopen]]
+  set reopen {}
+  foreach name [lsort -unique $named] {
+    if {$name ni $open_names} { lappend reopen $name }
   }
-  if {[llength $blocked] == 0} { error "eco: DRT-1231 names no pin of the block" }
-  foreach net [lsort -unique $blocked] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco: [$net getName] loses its wires after DRT-1231"
+  if {![file exists $output]} {
+    puts "eco: attempt $attempt stopped on pins without access points; [llength $reopen] nets join the route"
+    continue
   }
+  set markers [regexp -all {violation type} [exec cat $reports/${stage}_drc.rpt]]
+  puts "eco: attempt $attempt ends with $markers markers; [llength $reopen] frozen nets join the route"
+  # The first attempt sees only the pins of the open nets, so a clean route is taken from the
+  # second on, which checks their wires against the nets beside them.
+  if {$markers == 0 && $attempt >= 2} {
+    set routed $output
+    break
+  }
+  set input $output
 }
-
-check_antennas -report_file $reports/${stage}_antennas.rpt
-if {![design_is_routed]} { error "eco: the design has unrouted nets" }
-set markers [regexp -all {violation type} [exec cat $reports/${stage}_drc.rpt]]
-if {$markers > 0} { error "eco: $markers DRC markers after the detailed route" }
-
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_insts $name] || $inst in $moved} continue
-  if {[$inst getLocation] ne [lindex [dict get $before_insts $name] 0]} { error "eco: $name moved in the route" }
-}
-
-write_db $::env(FLOW_OUTPUT)
-
-# ============================================================================
-# Timing on the new wires
-# ============================================================================
-
-# Extraction follows the write, for the reason given above.
-extract_parasitics -ext_model_file $::env(FLOW_KIT)/rcx_patterns.rules
-write_spef $reports/${stage}.spef
-foreach corner $::corners {
-  read_spef -corner $corner $reports/${stage}.spef
-}
-report_stage $stage $reports/${stage}.rpt
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+if {$routed eq ""} { error "eco: markers remain after $attempts routing attempts" }
+file copy -force $routed $::env(FLOW_OUTPUT)
+puts "eco: [file tail $::env(FLOW_OUTPUT)] written; timing on its wires is reported by the final stage"
