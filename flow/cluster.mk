@@ -65,7 +65,9 @@ build/cluster/6_route.odb: build/cluster/5_cts.odb flow/scripts/cluster_route.tc
 # Two ECO rounds on the routed top, each routing only the nets that it touched. The first
 # removes buffers without loads and relays clock pins at the end of long nets; the second
 # balances the top's registers and the tile pins on the first round's routed parasitics, and
-# repairs slew, setup and hold. The top's rounds freeze every net they leave alone: the clock
+# repairs slew, setup and hold. The rounds stay out of the chain to the final database, as the
+# tile's ECO does, until a route on frozen nets is seen to pass the routing check and DRC
+# (run 32). The top's rounds freeze every net they leave alone: the clock
 # nets of round 1 reach about 3,000 register pins, and with the routed nets beside those pins
 # left open (4,129 of them) the router's first pass ran 25 minutes; the router does not hold its
 # new wires to every rule against frozen ones (run 31), which the routing check judges.
@@ -86,7 +88,7 @@ build/cluster/6_eco.odb: build/cluster/6_eco1.odb flow/scripts/eco.tcl flow/scri
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(CLUSTER_ECO) FLOW_ECO_HOOK=flow/scripts/cluster_eco_balance.tcl FLOW_ECO_DESIGN=1 \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_eco.log flow/scripts/eco.tcl
 
-build/cluster/6_final.odb: build/cluster/6_eco.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
+build/cluster/6_final.odb: build/cluster/6_route.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_final.log flow/scripts/cluster_final.tcl
 

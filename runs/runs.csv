@@ -23,3 +23,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 13,2026-12-20,tile,route,-4.4,-4.4,4.3,0,0,37504,4985.3,clock gates cloned at 25 um; receive engines ungated; ICGx2 SLVT gates; setup repair at global route; drt clean in 69 min at 10 threads; sign-off -4.4 ps on 1 endpoint; 3 scan inputs unbuffered
 29,2026-12-20,cluster,final,-39.1,-74.1,-39.8,0,0,16213,2489.5,own buffers for long clock leaves and each tile clock pin; 320 ps limit on tile pins; drt clean in 1 h 35 min at 10 threads; sign-off FAIL (23 pass; ir and clock slew now pass); flat skew 151.2 ps clk and 168.0 ps ring_clk at SS; flat setup -90.6 ps SS and hold -39.8 ps FF
 30,2026-12-20,tile,eco,5.4,,10.1,,733,37562,,ECO stage on run 13 with extraction in its own session; 3 scan-input buffers and 55 hold buffers added; 1 cell resized and 3 swapped to SLVT; no other cell moved; slack estimated on run 13 wires; reroute 852 and 733 markers after passes 0 and 1 (about 40 min each at 4 threads) then DRT-1231 restarted it; stopped; not in the chain
+31,2026-12-21,tile,eco,5.7,0.0,9.9,,15,37562,4989.5,ECO on run 13 routing only the 115 touched nets with every other net frozen; clean in 2 attempts in 26 min at 8 threads; sign-off passes slack and port buffers but routing 15 corner-spacing markers and DRC 3 (M2.S.6); a halo of routed neighbours gave 74 markers and a reroute of the marked nets 24 markers and 10 DRC; not in the chain
+32,2026-12-21,cluster,eco,-234.9,-670.3,-18.0,,184,,,two ECO rounds on run 29 with every other net frozen: 157 buffers without loads removed and 3 clock relays; then 13 delay stages and 767 hold and 34 slew buffers; flat skew 97.2 and 98.4 ps at SS and 73.2 and 81.4 ps at FF; setup on scan inputs into u_tile_0_3 -234.9 ps; 23 pins over 320 ps; routing check 184 markers against frozen nets; not in the chain

@@ -19,13 +19,27 @@ set block [ord::get_db_block]
 proc read_names {path} {
   if {![file exists $path]} { return {} }
   set file [open $path]
-  set names [split [string trim [read $file]] \n]
+  set names {}
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} { lappend names $line }
+  }
   close $file
-  return [lsearch -all -inline -not $names {}]
+  return $names
 }
 
+# A name may come from a report that writes hierarchy and bus bits without the database's escapes.
 proc find_net {block name} {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set leaf [file tail $name]
+    set escaped [string map {[ \\[ ] \\]} $name]
+    foreach candidate [list $escaped [string map {/ \\/} $name] [string map {/ \\/ [ \\[ ] \\]} $name] \
+                         "[file dirname $name]/[string map {[ \\[ ] \\]} $leaf]"] {
+      set net [$block findNet $candidate]
+      if {$net ne "NULL"} break
+    }
+  }
   if {$net eq "NULL"} { error "eco_route: no net $name" }
   return $net
 }

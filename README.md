@@ -31,7 +31,10 @@ database of run 28 by the flow of commit `affc7e0` against the final views of
 run 13, with `signoff run --record` and `make cluster-checks` on it; the
 figures of the gate-level runs come from `signoff run --only
 lock,design,bench,gatesim` on commit `3506373`; the tile's sign-off was run
-again on the RTL of commit `e9da849` with the same result. The bench
+again on the RTL of commit `e9da849` with the same result. Runs 31 and 32,
+the ECO stages on the routed databases of runs 13 and 29, stay out of the
+chain to GDS (see Status); their figures are given in their own rows and
+records. The bench
 figures come from `signoff run --only bench`. Timing through the SRAMs rests on their
 typical-only views and is an estimate.
 
@@ -41,7 +44,7 @@ typical-only views and is an estimate.
 | MAC busy in a burst | 100% | 100% (4 lanes) | tile bench `mac`, `core_mac` |
 | Ingress beats | 100% | 100% | cluster bench `workload` |
 | Egress beats | 100% | 100% | cluster bench `workload` |
-| Main clock, tile, SS with 5% OCV | 1,176 ps, slack >= 0 | -4.4 ps routed, 1 of 10,160 endpoints | run 13, tile sign-off |
+| Main clock, tile, SS with 5% OCV | 1,176 ps, slack >= 0 | -4.4 ps routed, 1 of 10,160 endpoints; the tile ECO (out of the chain) reached +5.7 ps, but left 3 DRC violations | run 13, tile sign-off; run 31 |
 | Hold at FF, uncertainty 8 ps | slack >= 0 | tile +4.3 ps routed | run 13, tile sign-off |
 | Tile cells | about 24,000 placed | 36,142 synthesized, 35,046 placed, 37,504 routed | run 13 |
 | Tile outline | about 1.4:1, 54% | 145.16 x 104.16 um (1.39:1), 54.2% placed, 56.5% routed | run 13 |
@@ -53,7 +56,7 @@ typical-only views and is an estimate.
 | Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 29 |
 | SLVT share | at most 28% | 3.8% in the tile, 0.4% in the top, 3.7% flat (316,245 cells) | run 29 |
 | Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | runs 13, 29 |
-| Skew across the cluster | at most 100 ps | 151.2 ps on clk, 168.0 ps on ring_clk at SS; 105.2 and 135.5 ps at FF (flat, routed) | run 29 |
+| Skew across the cluster | at most 100 ps | 151.2 ps on clk, 168.0 ps on ring_clk at SS; 105.2 and 135.5 ps at FF (flat, routed); the cluster ECO (out of the chain) reached 97.2 and 98.4 ps at SS, 73.2 and 81.4 ps at FF, on the flow's extraction | run 29; run 32 |
 | Cluster clocks | clock slew 60 ps at TT, port skew | pass | run 29, cluster sign-off |
 | Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | stream and ring ports met; setup misses only on scan inputs into the tiles (-39.1 ps, 2 endpoints) | run 29, cluster sign-off |
 | Cluster timing, SS and FF | slack >= 0 | sign-off: setup -39.1 ps at SS, hold -39.8 ps at FF (71 endpoints); flat: setup -90.6 ps at SS, hold -39.8 ps at FF | run 29 |
@@ -75,13 +78,24 @@ the gate-level runs at both levels (the cluster's on commit `3506373`).
 
 Open, each with its figure in `signoff/pending`. The tile misses the period
 by 4.4 ps at one endpoint, and three of its scan inputs reach their first flop
-without a buffer. The ECO stage that adds those buffers and repairs timing on
-the routed database stays out of the chain, because its reroute has not yet
-ended (run 30). The cluster misses hold by up to 39.8 ps at FF and setup by
+without a buffer. The cluster misses hold by up to 39.8 ps at FF and setup by
 39.1 ps on two scan inputs, 45 pins are over the slew limit on routed
-parasitics, and flat skew is 151.2 ps on `clk` and 168.0 ps on `ring_clk`,
-because the tree was balanced on placement estimates and no stage yet
-balances and repairs on routed parasitics. The ECO revision is not started.
+parasitics, and flat skew is 151.2 ps on `clk` and 168.0 ps on `ring_clk`.
+
+The ECO stages now route only the nets that their edits touched, with every
+other net frozen (`flow/scripts/route_frozen.tcl`, `flow/scripts/eco_route.tcl`),
+and end in minutes where run 30's reroute never ended. On the tile (run 31)
+the ECO closed setup (+5.7 ps at SS) and hold (+9.9 ps at FF) and buffered
+the three scan inputs, and every other sign-off check passed, but the router
+does not hold its new wires to the corner-spacing rule against frozen nets:
+the routing check found 15 markers and the kit's DRC deck 3 violations
+(M2.S.6), and neither a halo of routed neighbours nor a second reroute of the
+marked nets removed them. On the cluster (run 32) two ECO rounds, relays and
+removal of 157 buffers without loads, then delay chains on routed parasitics,
+brought flat skew within 100 ps at both corners and hold at FF to -18.0 ps,
+but setup on the scan inputs into `u_tile_0_3` fell to -234.9 ps. Both stages
+stay out of the chain to GDS, so the figures above are those of runs 13 and
+29. The ECO revision is not started.
 The design is not signed off.
 
 ## RTL freeze
@@ -137,4 +151,4 @@ built-in `read_slang`, Verilator 5, Icarus Verilog, KLayout, and, for
 | `make synth`, `make place` | Synthesis and placement of both levels |
 | `make signoff` | Every level from a clean checkout to GDS, then the full sign-off and the project's own scripts |
 | `make cluster-checks` | The project's flat timing, flat skew, channel, SLVT share, reset and scan shift checks on the routed cluster |
-| `make tile-eco`, `make cluster-eco` | The routed-database ECO stages, outside the chain to GDS until their reroute has been seen to end clean (runs 12, 30) |
+| `make tile-eco`, `make cluster-eco` | The routed-database ECO stages, which route only their own nets; outside the chain to GDS, because their routes leave corner-spacing violations against frozen nets (run 31) and the cluster's rounds worsen setup on the scan inputs (run 32) |
