@@ -33,8 +33,8 @@ figures of the gate-level runs come from `signoff run --only
 lock,design,bench,gatesim` on commit `3506373`; the tile's sign-off was run
 again on the RTL of commit `e9da849` with the same result. Runs 31 and 32,
 the ECO stages on the routed databases of runs 13 and 29, stay out of the
-chain to GDS (see Status); their figures are given in their own rows and
-records. The bench
+chain to GDS (see Status); they were made by the ECO scripts of commit
+`5663047`, and their figures are given in their own rows and records. The bench
 figures come from `signoff run --only bench`. Timing through the SRAMs rests on their
 typical-only views and is an estimate.
 
@@ -84,7 +84,7 @@ parasitics, and flat skew is 151.2 ps on `clk` and 168.0 ps on `ring_clk`.
 
 The ECO stages now route only the nets that their edits touched, with every
 other net frozen (`flow/scripts/route_frozen.tcl`, `flow/scripts/eco_route.tcl`),
-and end in minutes where run 30's reroute never ended. On the tile (run 31)
+and the tile's ended in 26 minutes where run 30's reroute never ended. On the tile (run 31)
 the ECO closed setup (+5.7 ps at SS) and hold (+9.9 ps at FF) and buffered
 the three scan inputs, and every other sign-off check passed, but the router
 does not hold its new wires to the corner-spacing rule against frozen nets:
@@ -92,11 +92,12 @@ the routing check found 15 markers and the kit's DRC deck 3 violations
 (M2.S.6), and neither a halo of routed neighbours nor a second reroute of the
 marked nets removed them. On the cluster (run 32) two ECO rounds, relays and
 removal of 157 buffers without loads, then delay chains on routed parasitics,
-brought flat skew within 100 ps at both corners and hold at FF to -18.0 ps,
-but setup on the scan inputs into `u_tile_0_3` fell to -234.9 ps. Both stages
+brought flat skew within 100 ps at both corners (on the flow's extraction)
+and hold at FF to -18.0 ps, but setup on the scan inputs into `u_tile_0_3`
+fell to -234.9 ps and the routing check found 184 markers against frozen
+nets. Both stages
 stay out of the chain to GDS, so the figures above are those of runs 13 and
-29. The ECO revision is not started.
-The design is not signed off.
+29. The ECO revision is not started. The design is not signed off.
 
 ## RTL freeze
 
