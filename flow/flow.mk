@@ -104,22 +104,21 @@ build/tile/5_1_grt.odb: build/tile/4_cts.odb flow/scripts/global_route.tcl
 build/tile/5_route.odb: build/tile/5_1_grt.odb flow/scripts/detail_route.tcl
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/5_2_route.log flow/scripts/detail_route.tcl
 
-# The last setup and hold misses are repaired on routed parasitics, the scan inputs get their
-# port buffers, and only the nets that the edits touched are routed again; every other net is
-# frozen for that route (route_frozen.tcl). The stage stays out of the chain to the final
-# database: its route ends clean in the router's eyes, but the router does not hold new wires
-# to the corner-spacing rule against frozen nets, and sign-off's routing check found 15 such
-# markers and its DRC 3 (run 31). Leaving the nets beside the open ones routed
-# (FLOW_ECO_HALO = 0.2) gave 74 markers, and routing the 27 nets of those 15 markers once more
-# gave 24 markers and 10 DRC violations elsewhere.
+# The last setup misses are repaired on routed parasitics by threshold swaps alone, which keep
+# every cell's layout, the scan inputs get their port buffers, and only the nets of the new
+# buffers are routed again; every other net is frozen for that route (route_frozen.tcl), and
+# the wires of nets beside the swapped cells are held over the incremental global route
+# (eco.tcl). Hold, which passes, is left as it is. Run 33 passed sign-off in full this way.
+# Sizing and hold buffers (run 31) rerouted 115 nets, and the router does not hold new wires to
+# the corner-spacing rule against frozen nets: sign-off's routing check found 15 markers.
 build/tile/5_3_eco.odb: build/tile/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
                         flow/scripts/tile_eco.tcl \
                         flow/scripts/report_stage.tcl \
                         constraints/tile.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) FLOW_SIGNAL_LAYERS=M2-M6 FLOW_CLOCK_LAYERS=M4-M6 FLOW_ECO_HALO=-1 \
-	  FLOW_ECO_HOOK=flow/scripts/tile_eco.tcl $(OPENROAD) -log build/tile/5_3_eco.log flow/scripts/eco.tcl
+	  FLOW_ECO_SEQUENCE=vt_swap FLOW_ECO_HOLD=0 FLOW_ECO_HOOK=flow/scripts/tile_eco.tcl $(OPENROAD) -log build/tile/5_3_eco.log flow/scripts/eco.tcl
 
-build/tile/6_final.odb: build/tile/5_route.odb flow/scripts/final.tcl
+build/tile/6_final.odb: build/tile/5_3_eco.odb flow/scripts/final.tcl
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/6_final.log flow/scripts/final.tcl
 
 build/tile/6_final.def build/tile/6_final.v build/tile/6_final.spef: build/tile/6_final.odb

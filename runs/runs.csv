@@ -25,3 +25,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 30,2026-12-20,tile,eco,5.4,,10.1,,733,37562,,ECO stage on run 13 with extraction in its own session; 3 scan-input buffers and 55 hold buffers added; 1 cell resized and 3 swapped to SLVT; no other cell moved; slack estimated on run 13 wires; reroute 852 and 733 markers after passes 0 and 1 (about 40 min each at 4 threads) then DRT-1231 restarted it; stopped; not in the chain
 31,2026-12-21,tile,eco,5.7,0.0,9.9,,15,37562,4989.5,ECO on run 13 routing only the 115 touched nets with every other net frozen; clean in 2 attempts in 26 min at 8 threads; sign-off passes slack and port buffers but routing 15 corner-spacing markers and DRC 3 (M2.S.6); a halo of routed neighbours gave 74 markers and a reroute of the marked nets 24 markers and 10 DRC; not in the chain
 32,2026-12-21,cluster,eco,-234.9,-670.3,-18.0,,184,,,two ECO rounds on run 29 with every other net frozen: 157 buffers without loads removed and 3 clock relays; then 13 delay stages and 767 hold and 34 slew buffers; flat skew 97.2 and 98.4 ps at SS and 73.2 and 81.4 ps at FF; setup on scan inputs into u_tile_0_3 -234.9 ps; 23 pins over 320 ps; routing check 184 markers against frozen nets; not in the chain
+33,2026-12-21,tile,eco,5.4,0.0,4.3,,0,37507,4985.7,ECO on run 13 by threshold swaps only (4 cells) and BUFx6f buffers on the 3 unbuffered scan inputs; 6 nets routed among 37498 frozen; wires of nets beside the swaps held over the incremental global route (33a without that: 2 corner-spacing markers); sign-off PASS (28 checks); in the chain

@@ -16,16 +16,16 @@ cluster,timed_endpoints,17470
 cluster,wire_length_um,209265
 tile,bench_mac_busy_pct,100
 tile,bench_tile_latency_cycles,3
-tile,cell_area_um2,4985.3
+tile,cell_area_um2,4985.73
 tile,core_area_um2,14555.2
 tile,die_area_um2,15119.9
 tile,excepted_endpoints,606
 tile,exceptions,5
-tile,hold_slack_ns,0.004325
+tile,hold_slack_ns,0.004322
 tile,max_delays_ns,11.176
 tile,period_ns,1.176
-tile,power_mw,35.9489
-tile,setup_slack_ns,-0.004368
+tile,power_mw,35.9491
+tile,setup_slack_ns,0.005409
 tile,synth_cells,36142
 tile,timed_endpoints,25550
-tile,wire_length_um,243404
+tile,wire_length_um,243393

@@ -56,14 +56,33 @@ foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getMaster]]
 }
 set before_nets [dict create]
+set wired {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set before_nets [$net getName] [net_pins $net]
+  if {[$net getWire] ne "NULL"} { lappend wired [$net getName] }
 }
 
 # ============================================================================
 # Edits and repair
 # ============================================================================
+
+# FLOW_ECO_REPAIR = 0 leaves the timing repair to a later round (the top's clock rounds).
+set repair [expr {![info exists ::env(FLOW_ECO_REPAIR)] || $::env(FLOW_ECO_REPAIR)}]
+
+# Ports named in FLOW_SETUP_LOW (the top's scan enable) are held low for the setup repair only.
+set held {}
+if {[info exists ::env(FLOW_SETUP_LOW)]} { set held [get_ports $::env(FLOW_SETUP_LOW)] }
+
+# Rebuffering reads the global routes, which no longer match the detailed wires (RSZ-0074), so
+# setup is repaired by sizing and threshold swaps only.
+set sequence [expr {[info exists ::env(FLOW_ECO_SEQUENCE)] ? $::env(FLOW_ECO_SEQUENCE) : "sizeup,vt_swap"}]
+proc repair_setup {} {
+  global held sequence
+  if {[llength $held]} { set_case_analysis 0 $held }
+  repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -sequence $sequence -skip_last_gasp
+  if {[llength $held]} { unset_case_analysis $held }
+}
 
 set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
 global_route -start_incremental
@@ -71,27 +90,20 @@ global_route -start_incremental
 # A level's own edits, such as the top's clock balance or the tile's scan-input buffers
 if {[info exists ::env(FLOW_ECO_HOOK)]} { source $::env(FLOW_ECO_HOOK) }
 
-# FLOW_ECO_REPAIR = 0 leaves the timing repair to a later round (the top's clock rounds).
-set repair [expr {![info exists ::env(FLOW_ECO_REPAIR)] || $::env(FLOW_ECO_REPAIR)}]
-
 # Slew, capacitance and fanout are repaired on the routed parasitics where FLOW_ECO_DESIGN = 1.
 if {$repair && [info exists ::env(FLOW_ECO_DESIGN)] && $::env(FLOW_ECO_DESIGN)} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 
-# Ports named in FLOW_SETUP_LOW (the top's scan enable) are held low for the setup repair only.
-set held {}
-if {[info exists ::env(FLOW_SETUP_LOW)]} { set held [get_ports $::env(FLOW_SETUP_LOW)] }
 if {$repair} {
-  if {[llength $held]} { set_case_analysis 0 $held }
-  # Rebuffering reads the global routes, which no longer match the detailed wires (RSZ-0074), so
-  # setup is repaired by sizing and threshold swaps only.
-  repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -sequence "sizeup,vt_swap" -skip_last_gasp
-  if {[llength $held]} { unset_case_analysis $held }
+  repair_setup
 
   # New nets have no parasitics until they are routed (EST-0027), so hold on them is repaired
-  # with their wires left out, which errs on the safe side.
-  repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+  # with their wires left out, which errs on the safe side. FLOW_ECO_HOLD = 0 leaves hold as it
+  # is, where it already passes with margin and new buffers would only add wires.
+  if {![info exists ::env(FLOW_ECO_HOLD)] || $::env(FLOW_ECO_HOLD)} {
+    repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+  }
 }
 
 # ============================================================================
@@ -189,8 +201,41 @@ foreach inst $swapped {
 close $edits
 puts [exec cat $reports/${stage}_edits.rpt]
 
+# A threshold swap marks the cell's nets for the incremental global route, whose end took their
+# wires, and the route then routed them again among frozen nets, which gave two corner-spacing
+# markers (run 33a). A swap keeps the layout, so the wires of nets that no other edit touched
+# are held aside over the end of the global route and put back after it.
+set held_wires {}
+foreach inst $swapped {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || $net in $touched} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $wire detach
+    lappend held_wires [list $net $wire]
+  }
+}
 global_route -end_incremental
+foreach entry $held_wires {
+  lassign $entry net wire
+  set other [$net getWire]
+  if {$other ne "NULL"} { odb::dbWire_destroy $other }
+  $wire attach $net
+}
+puts "eco: [llength $held_wires] wires of nets beside threshold swaps held over the global route"
 global_connect
+
+# Every net that the edits left alone keeps its wires: the route freezes them as they are.
+set touched_names [lmap net $touched { $net getName }]
+set lost {}
+foreach name $wired {
+  if {$name in $touched_names} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] eq "NULL"} { lappend lost $name }
+}
+if {[llength $lost]} { error "eco: [llength $lost] nets that no edit touched lost their wires: [lrange $lost 0 9]" }
 
 # ============================================================================
 # Detailed routing

@@ -3,9 +3,11 @@
 # ============================================================================
 
 # The chains are stitched after the ports are buffered, so a scan input can reach its first flop
-# with no buffer between. Such an input gets a buffer at the core edge beside its pin.
+# with no buffer between. Such an input gets a buffer at the core edge beside its pin. The
+# buffer drives the whole net to the first flop: a BUFx2 there took 94 ps with 200 ps of slew
+# on scan_in[7] (33 fF), and the top's scan path into the tile missed setup by 15 ps (run 33b).
 set core          [$block getCoreArea]
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 
 foreach port [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} continue
