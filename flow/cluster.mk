@@ -9,6 +9,7 @@ CLUSTER_OPENROAD      = openroad -no_init -no_splash -exit -threads $(CLUSTER_TH
 CLUSTER_TILE_VIEWS   ?= build/tile
 CLUSTER_TILE_CHAINS  ?= build/tile/scan_chains.rpt
 CLUSTER_TILE_NETLIST ?= build/tile/6_final.v
+CLUSTER_TILE_SPEF    ?= build/tile/6_final.spef
 CLUSTER_TILE_GDS     ?= build/tile/6_final.gds
 
 CLUSTER_LIBRARIES     = FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS) $(CLUSTER_TILE_VIEWS)/tile_slow.lib" \
@@ -88,7 +89,50 @@ build/cluster/6_eco.odb: build/cluster/6_eco1.odb flow/scripts/eco.tcl flow/scri
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(CLUSTER_ECO) FLOW_ECO_HOOK=flow/scripts/cluster_eco_balance.tcl FLOW_ECO_DESIGN=1 \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_eco.log flow/scripts/eco.tcl
 
-build/cluster/6_final.odb: build/cluster/6_route.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
+# Threshold swaps on the routed top, chosen on both levels' netlists and the flow's parasitics
+# at the slow corner: the drivers of pins over the slew limit (320 ps, less a 10 ps margin) are
+# made faster, then the clock trees' late branches until every sink lies within the window of
+# the earliest, then the cells on paths that miss setup; then the clock balance once more at
+# the fast corner, where the trees' spread differs. A swap keeps
+# the cell's layout, so no wire is routed again (run 34).
+CLUSTER_VT_TARGET ?= 85
+CLUSTER_VT_SLEW   ?= 310
+CLUSTER_VT_SETUP  ?= 40
+build/cluster/6_vt_before.v: build/cluster/6_route.odb flow/scripts/cluster_vt_extract.tcl
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(CLUSTER_OPENROAD) -log build/cluster/6_vt_extract.log flow/scripts/cluster_vt_extract.tcl
+
+build/cluster/6_vt_before.spef: build/cluster/6_vt_before.v
+
+CLUSTER_VT_FLAT = FLAT_TOP_NETLIST=build/cluster/6_vt_before.v FLAT_TILE_NETLIST=$(CLUSTER_TILE_NETLIST) \
+                  FLAT_TOP_SPEF=build/cluster/6_vt_before.spef FLAT_TILE_SPEF=$(CLUSTER_TILE_SPEF) \
+                  FLAT_SDC=constraints/cluster_func.sdc VT_TARGET=$(CLUSTER_VT_TARGET)
+CLUSTER_VT_DEPS = build/cluster/6_vt_before.v build/cluster/6_vt_before.spef $(CLUSTER_TILE_NETLIST) \
+                  $(CLUSTER_TILE_SPEF) flow/scripts/cluster_vt_balance.tcl scripts/flat_load.tcl \
+                  constraints/cluster.sdc constraints/cluster_func.sdc
+
+# Slew, clock balance and setup (paths under 40 ps of slack) at the slow corner
+build/cluster/6_vt_swaps_slow.txt: $(CLUSTER_VT_DEPS)
+	FLAT_CORNER=slow FLAT_LIBS="$(FLOW_SLOW_LIBS)" $(CLUSTER_VT_FLAT) VT_SLEW=$(CLUSTER_VT_SLEW) VT_SETUP_MARGIN=$(CLUSTER_VT_SETUP) \
+	  VT_STEPS="slew clock setup" VT_SWAPS=$@.tmp VT_REPORT=build/cluster/6_vt_balance_slow.rpt \
+	  $(CLUSTER_STA) flow/scripts/cluster_vt_balance.tcl > build/cluster/6_vt_balance_slow.log 2>&1 \
+	  || (tail -20 build/cluster/6_vt_balance_slow.log; exit 1)
+	mv $@.tmp $@
+
+# The clock balance again at the fast corner, on top of the slow corner's swaps. A hold step
+# there (faster tree cells above registers that miss hold) ended the sta session without a
+# message at its first pass, and was taken out (run 34).
+build/cluster/6_vt_swaps.txt: build/cluster/6_vt_swaps_slow.txt $(CLUSTER_VT_DEPS)
+	FLAT_CORNER=fast FLAT_LIBS="$(FLOW_FAST_LIBS)" $(CLUSTER_VT_FLAT) VT_PRESWAPS=$< \
+	  VT_STEPS="clock" VT_SWAPS=$@.tmp VT_REPORT=build/cluster/6_vt_balance_fast.rpt \
+	  $(CLUSTER_STA) flow/scripts/cluster_vt_balance.tcl > build/cluster/6_vt_balance_fast.log 2>&1 \
+	  || (tail -20 build/cluster/6_vt_balance_fast.log; exit 1)
+	mv $@.tmp $@
+
+build/cluster/6_vt.odb: build/cluster/6_route.odb build/cluster/6_vt_swaps.txt flow/scripts/cluster_vt_apply.tcl
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ VT_SWAPS=build/cluster/6_vt_swaps.txt \
+	  $(CLUSTER_OPENROAD) -log build/cluster/6_vt.log flow/scripts/cluster_vt_apply.tcl
+
+build/cluster/6_final.odb: build/cluster/6_vt.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_final.log flow/scripts/cluster_final.tcl
 
@@ -121,7 +165,6 @@ cluster-checks: check-flat-timing check-cluster-skew check-channels check-vt-sha
 
 # Parasitics are sign-off's own extraction where a run left them, the flow's otherwise.
 flat_spef       = $(firstword $(wildcard build/signoff/$(1)/parasitics/$(2).spef) $(3))
-CLUSTER_TILE_SPEF ?= build/tile/6_final.spef
 CLUSTER_FLAT     = FLAT_TOP_NETLIST=build/cluster/6_final.v FLAT_TILE_NETLIST=$(CLUSTER_TILE_NETLIST)
 CLUSTER_FLAT_SS  = FLAT_CORNER=slow FLAT_LIBS="$(FLOW_SLOW_LIBS)" $(CLUSTER_FLAT) \
                    FLAT_TOP_SPEF=$(call flat_spef,cluster,SS,build/cluster/6_final.spef) \

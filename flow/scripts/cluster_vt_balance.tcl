@@ -1,0 +1,356 @@
+# ============================================================================
+# cluster_vt_balance.tcl : clock balance and setup of the routed top by threshold swaps
+# ============================================================================
+
+# Runs in sta on both levels' netlists and parasitics at one corner (flat_load.tcl), and
+# writes a list of threshold swaps of top cells, one "instance master" a line (VT_SWAPS), which
+# cluster_vt_apply.tcl makes in the routed database. A swap between threshold flavours keeps
+# the cell's layout, pins and wires, so the route stays as it is: the flat skew and the setup
+# misses of run 29 are worked on without the frozen-net reroute whose markers kept runs 31 and
+# 32 out of the chain.
+#
+# Clock: a swap can only speed a cell up, so every sink (a top register's clock pin, or a tile,
+# which spans its earliest and latest register) is brought to within VT_TARGET ps of the
+# earliest one. Walking each tree from its port, a cell whose subtree holds a sink later than
+# that window is made one flavour faster (R to L, L to SL) where no sink below it then comes
+# earlier than the earliest sink of the clock; otherwise its children are tried. Passes repeat
+# until the window holds or no swap is left.
+#
+# Slew: first, the driver of each top pin whose slew is over VT_SLEW is made one flavour
+# faster, a pass at a time.
+#
+# Setup: the top cells on each path whose setup slack is under VT_SETUP_MARGIN are then made
+# one flavour faster, a pass at a time, until no path is left or no cell to swap: the flat
+# slack and sign-off's, whose port budgets count from the tile views, differ by tens of ps.
+# Up to 3,000 endpoints are read, since the tiles' own paths under the margin come first.
+#
+# Nothing inside a tile is touched. Registers behind a clock gate whose enable is tied off see
+# no edge and are left out, as the flat skew check leaves them out.
+
+source [file join [file dirname [info script]] .. .. scripts flat_load.tcl]
+
+foreach name {VT_TARGET VT_SWAPS VT_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { flat_fail "$name is not set" }
+}
+set target $::env(VT_TARGET)
+set guard  2.0
+set report [open $::env(VT_REPORT) w]
+proc note {text} {
+  puts "vt_balance: $text"
+  puts $::report $text
+  flush $::report
+}
+
+# ============================================================================
+# Cells and flavours
+# ============================================================================
+
+proc full_name {object} {
+  # sta escapes the hierarchy divider inside a flat instance name of the top
+  string map {\\/ /} [get_full_name $object]
+}
+proc in_tile {name} { string match u_tile_* $name }
+
+proc faster {ref} {
+  if {[regexp {^(.*)_R$} $ref -> stem]} { return ${stem}_L }
+  if {[regexp {^(.*)_L$} $ref -> stem]} { return ${stem}_SL }
+  return ""
+}
+
+set original [dict create]
+proc swap {inst ref} {
+  set cells [get_lib_cells */$ref]
+  if {[llength $cells] == 0} { return 0 }
+  set name [full_name $inst]
+  if {![dict exists $::original $name]} { dict set ::original $name [list [get_property $inst ref_name] $inst] }
+  replace_cell $inst [lindex $cells 0]
+  return 1
+}
+
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] ||
+      abs($early) > 1e6 || abs($late) > 1e6} { return "" }
+  expr {($early + $late) / 2.0}
+}
+
+# VT_STEPS names the steps to run (slew, clock, setup; all three by default). VT_PRESWAPS, a
+# list written by an earlier run at another corner, is made first and kept in the list written.
+set steps {slew clock setup}
+if {[info exists ::env(VT_STEPS)] && $::env(VT_STEPS) ne ""} { set steps $::env(VT_STEPS) }
+note "corner $::env(FLAT_CORNER), steps: $steps"
+if {[info exists ::env(VT_PRESWAPS)] && $::env(VT_PRESWAPS) ne ""} {
+  set by_name [dict create]
+  foreach inst [get_cells *] { dict set by_name [full_name $inst] $inst }
+  set file [open $::env(VT_PRESWAPS)]
+  set made 0
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line]} continue
+    if {[llength $line] != 2} { flat_fail "unparsed line in $::env(VT_PRESWAPS): $line" }
+    lassign $line name ref
+    if {![dict exists $by_name $name]} { flat_fail "no top instance $name" }
+    if {![swap [dict get $by_name $name] $ref]} { flat_fail "no cell $ref" }
+    incr made
+  }
+  close $file
+  note "$made swaps of $::env(VT_PRESWAPS) made first"
+}
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+# Node: a top cell of the tree (buffer, inverter or clock gate). Each node gets its children
+# and the sink pins below it; a tile's sinks are its earliest and its latest register, found
+# once, since a swap in the top moves a tile's registers together.
+report_checks -path_delay max -group_path_count 1 -format end > /dev/null
+
+proc tile_extremes {clock} {
+  global extremes
+  set extremes [dict create]
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    set name [full_name $pin]
+    if {![in_tile $name]} continue
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+    set time [arrival $pin]
+    if {$time eq ""} continue
+    set tile [lindex [split $name /] 0]
+    if {![dict exists $extremes $tile]} {
+      dict set extremes $tile [list $time $pin $time $pin]
+      continue
+    }
+    lassign [dict get $extremes $tile] low low_pin high high_pin
+    if {$time < $low}  { set low $time;  set low_pin $pin }
+    if {$time > $high} { set high $time; set high_pin $pin }
+    dict set extremes $tile [list $low $low_pin $high $high_pin]
+  }
+}
+
+proc walk {net node clock} {
+  global children sinks extremes registers
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set name [full_name $pin]
+    if {[in_tile $name]} {
+      set tile [lindex [split $name /] 0]
+      if {![dict exists $extremes $tile]} continue
+      lassign [dict get $extremes $tile] - low_pin - high_pin
+      dict lappend sinks $node $low_pin $high_pin
+      continue
+    }
+    set inst [$pin instance]
+    set ref  [get_property $inst ref_name]
+    if {[dict exists $registers $name]} {
+      if {[arrival $pin] ne ""} { dict lappend sinks $node $pin }
+      continue
+    }
+    if {![regexp {^(BUF|INV|CKINV|ICG|HB)} $ref]} {
+      note "walk: $clock reaches [full_name $inst] ($ref), which is neither register, tile nor tree cell; left out"
+      continue
+    }
+    set child [full_name $inst]
+    dict lappend children $node $child
+    set ::cell_of($child) $inst
+    dict set ::tree_cells $child 1
+    foreach out [get_pins -of_objects $inst -filter "direction==output"] {
+      set onet [get_nets -of_objects $out]
+      if {[llength $onet]} { walk $onet $child $clock }
+    }
+  }
+}
+
+# Sinks of a subtree, gathered once
+proc gather {node} {
+  global children sinks below
+  set pins {}
+  if {[dict exists $sinks $node]} { set pins [dict get $sinks $node] }
+  if {[dict exists $children $node]} {
+    foreach child [dict get $children $node] { lappend pins {*}[gather $child] }
+  }
+  set below($node) $pins
+  return $pins
+}
+
+proc span {pins} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set time [arrival $pin]
+    if {$time eq ""} continue
+    set low  [expr {min($low, $time)}]
+    set high [expr {max($high, $time)}]
+  }
+  list $low $high
+}
+
+# ============================================================================
+# Slew
+# ============================================================================
+
+# A top pin whose slew is over VT_SLEW ps gets a faster driver, a flavour a pass. Clock drivers
+# are among them, so this comes before the balance, which then sees their new delays.
+proc slow_pins {limit} {
+  set found {}
+  foreach pin [get_pins -filter "direction==input" *] {
+    set name [full_name $pin]
+    if {[in_tile $name]} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit} { lappend found [list $pin $slew] }
+  }
+  return $found
+}
+proc net_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} { return "" }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {![in_tile [full_name $driver]]} { return [$driver instance] }
+  }
+  return ""
+}
+
+set swaps_slew 0
+if {"slew" in $steps} {
+  if {![info exists ::env(VT_SLEW)] || $::env(VT_SLEW) eq ""} { flat_fail "VT_SLEW is not set" }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set slow [slow_pins $::env(VT_SLEW)]
+    set worst 0.0
+    foreach entry $slow { set worst [expr {max($worst, [lindex $entry 1])}] }
+    note [format "slew pass %d: %d top pins over %s ps, worst %.1f ps" $pass [llength $slow] $::env(VT_SLEW) $worst]
+    set made 0
+    set seen [dict create]
+    foreach entry $slow {
+      set inst [net_driver [lindex $entry 0]]
+      if {$inst eq ""} continue
+      set name [full_name $inst]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      set next [faster [get_property $inst ref_name]]
+      if {$next ne "" && [swap $inst $next]} { incr made }
+    }
+    note [format "slew pass %d: %d drivers swapped" $pass $made]
+    incr swaps_slew $made
+    if {$made == 0} break
+  }
+  set slow [slow_pins $::env(VT_SLEW)]
+  note [format "after the slew swaps: %d top pins over %s ps" [llength $slow] $::env(VT_SLEW)]
+  foreach entry [lrange [lsort -real -decreasing -index 1 $slow] 0 19] {
+    note [format "  %-50s %6.1f ps" [full_name [lindex $entry 0]] [lindex $entry 1]]
+  }
+}
+
+# ============================================================================
+# Clock balance
+# ============================================================================
+
+set swaps_clock 0
+set tree_cells [dict create]
+foreach clock [expr {"clock" in $steps ? {clk ring_clk} : {}}] {
+  set registers [dict create]
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    dict set registers [full_name $pin] 1
+  }
+  tile_extremes $clock
+  set children [dict create]
+  set sinks    [dict create]
+  array unset below
+  array unset cell_of
+  walk [get_nets $clock] root $clock
+  set all [gather root]
+  note [format "%-9s tree of %d cells, %d sink pins (%d tiles)" $clock [array size cell_of] [llength $all] \
+    [dict size $extremes]]
+
+  for {set pass 1} {$pass <= 12} {incr pass} {
+    lassign [span $all] low high
+    note [format "%-9s pass %2d  sinks %7.1f .. %7.1f ps, skew %6.1f ps" $clock $pass $low $high [expr {$high - $low}]]
+    if {$high - $low <= $target} break
+    set floor [expr {$low + $guard}]
+    set late  [expr {$low + $target}]
+    set made 0
+    set queue [dict get $children root]
+    while {[llength $queue]} {
+      set queue [lassign $queue node]
+      lassign [span $below($node)] node_low node_high
+      if {$node_high <= $late} continue
+      set inst $cell_of($node)
+      set ref  [get_property $inst ref_name]
+      set next [faster $ref]
+      set kept 0
+      if {$next ne "" && $node_low >= $floor && [swap $inst $next]} {
+        lassign [span $below($node)] new_low new_high
+        if {$new_low >= $floor && $new_high < $node_high} {
+          set kept 1
+          incr made
+        } else {
+          replace_cell $inst [lindex [get_lib_cells */$ref] 0]
+        }
+      }
+      if {!$kept && [dict exists $children $node]} { lappend queue {*}[dict get $children $node] }
+    }
+    note [format "%-9s pass %2d  %d swaps" $clock $pass $made]
+    incr swaps_clock $made
+    if {$made == 0} break
+  }
+  lassign [span $all] low high
+  note [format "%-9s after balance: sinks %7.1f .. %7.1f ps, skew %6.1f ps (target %.0f)" $clock $low $high \
+    [expr {$high - $low}] $target]
+}
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+# The least setup slack over every path group
+proc worst_setup {} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set swaps_data 0
+set setup_margin [expr {[info exists ::env(VT_SETUP_MARGIN)] && $::env(VT_SETUP_MARGIN) ne "" ? $::env(VT_SETUP_MARGIN) : 0.0}]
+if {"setup" in $steps} { note [format "setup before the data swaps: worst slack %.1f ps" [worst_setup]] }
+for {set pass 1} {"setup" in $steps && $pass <= 8} {incr pass} {
+  set paths [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max $setup_margin]
+  if {[llength $paths] == 0} break
+  set made 0
+  set seen [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin  [get_property $point pin]
+      set name [full_name $pin]
+      if {[in_tile $name]} continue
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [$pin instance]
+      set iname [full_name $inst]
+      if {[dict exists $tree_cells $iname]} continue
+      if {[dict exists $seen $iname]} continue
+      dict set seen $iname 1
+      set next [faster [get_property $inst ref_name]]
+      if {$next ne "" && [swap $inst $next]} { incr made }
+    }
+  }
+  note [format "setup pass %d: %d endpoints under %.0f ps, %d swaps, worst slack now %.1f ps" $pass [llength $paths] $setup_margin $made [worst_setup]]
+  incr swaps_data $made
+  if {$made == 0} break
+}
+
+# ============================================================================
+# Swap list
+# ============================================================================
+
+set file [open $::env(VT_SWAPS) w]
+puts $file "# Threshold swaps of top cells, written by flow/scripts/cluster_vt_balance.tcl: instance master"
+set count 0
+foreach name [lsort [dict keys $original]] {
+  lassign [dict get $original $name] was inst
+  set ref [get_property $inst ref_name]
+  if {$ref eq $was} continue
+  puts $file "$name $ref"
+  incr count
+}
+close $file
+note "swaps: $count cells ($swaps_slew slew, $swaps_clock clock and $swaps_data data swaps made, some on the same cells)"
+close $report
