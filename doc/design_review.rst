@@ -98,12 +98,12 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - ``scan_en`` is a timed input in ``shift`` and is held at 0 only in
        ``func``.
      - Sign-off timing of ``shift`` at FF at both levels; scan shift
-       simulation. Tile (run 13): ``shift`` passes setup (+6.37 ns) and hold
-       (+7.7 ps at SS, +4.3 ps at FF) in sign-off, and all ten chains shift on
-       the routed netlist. Cluster (run 29): ``shift`` passes setup at every
-       corner and misses hold by 39.8 ps at FF on 71 endpoints, the same late
-       top registers as in ``func``; all 80 chains shift on the routed
-       netlists.
+       simulation. Tile (run 33): ``shift`` passes setup (+6.38 ns) and hold
+       (+15.6 ps at SS, +4.3 ps at FF) in sign-off, and all ten chains shift on
+       the routed netlist. Cluster (run 34): ``shift`` passes setup at every
+       corner and misses hold by 11.1 ps at FF on 28 endpoints (run 29: 39.8
+       ps on 71), the same early-to-late top register pairs as in ``func``;
+       all 80 chains shift on the routed netlists.
    * - R11
      - The route lookup does not fit a 60% input budget on the links.
      - Serious
@@ -114,7 +114,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
        outputs +22.3 ps at worst (``n_out_flit``), link inputs +153.5 ps at
        worst (``w_in``), measured in OpenSTA on the routed tile and the flow's
        parasitics with the ``func`` constraints; the tile's worst path
-       (-4.4 ps) is internal.
+       (-4.4 ps) was internal. Run 33 (threshold swaps on that path only):
+       sign-off setup +5.4 ps at SS over every endpoint, links included.
    * - R12
      - Refill through the 32-bit local port cannot keep eight lanes busy.
      - Serious
@@ -126,8 +127,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Minor
      - The 24,000 cells count as placed, about 2,500 of them repair cells.
      - Trial synthesis and placement cell counts in the run records. Run 13:
-       36,142 synthesized, 35,046 placed and 37,504 routed, so the tile stays
-       about 46% over the 24,000 cells.
+       36,142 synthesized, 35,046 placed and 37,504 routed (37,507 after the
+       ECO of run 33), so the tile stays about 46% over the 24,000 cells.
 
 2 Second review
 ===============

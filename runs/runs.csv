@@ -26,3 +26,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 31,2026-12-21,tile,eco,5.7,0.0,9.9,,15,37562,4989.5,ECO on run 13 routing only the 115 touched nets with every other net frozen; clean in 2 attempts in 26 min at 8 threads; sign-off passes slack and port buffers but routing 15 corner-spacing markers and DRC 3 (M2.S.6); a halo of routed neighbours gave 74 markers and a reroute of the marked nets 24 markers and 10 DRC; not in the chain
 32,2026-12-21,cluster,eco,-234.9,-670.3,-18.0,,184,,,two ECO rounds on run 29 with every other net frozen: 157 buffers without loads removed and 3 clock relays; then 13 delay stages and 767 hold and 34 slew buffers; flat skew 97.2 and 98.4 ps at SS and 73.2 and 81.4 ps at FF; setup on scan inputs into u_tile_0_3 -234.9 ps; 23 pins over 320 ps; routing check 184 markers against frozen nets; not in the chain
 33,2026-12-21,tile,eco,5.4,0.0,4.3,,0,37507,4985.7,ECO on run 13 by threshold swaps only (4 cells) and BUFx6f buffers on the 3 unbuffered scan inputs; 6 nets routed among 37498 frozen; wires of nets beside the swaps held over the incremental global route (33a without that: 2 corner-spacing markers); sign-off PASS (28 checks); in the chain
+34,2026-12-21,cluster,final,38.2,0.0,-11.1,,0,16213,2489.5,run 29's routed top with 121 threshold swaps chosen on both levels flat (slew drivers; clock branches to an 85 ps window at SS and FF; cells on paths under 40 ps of setup slack); no wire changed; flat skew 84.5 and 85.8 ps at SS and 76.2 and 85.0 ps at FF; hold -11.1 ps at FF on 28 endpoints; 38 pins over 320 ps; sign-off OPEN (27 pass; slack and electrical open); gatesim 24/24; DRC and routing clean; in the chain

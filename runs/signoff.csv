@@ -6,11 +6,11 @@ cluster,core_area_um2,152395
 cluster,die_area_um2,154409
 cluster,excepted_endpoints,738
 cluster,exceptions,7
-cluster,hold_slack_ns,-0.039814
+cluster,hold_slack_ns,-0.011062
 cluster,max_delays_ns,11.176
 cluster,period_ns,1.176
-cluster,power_mw,289.552
-cluster,setup_slack_ns,-0.039069
+cluster,power_mw,289.578
+cluster,setup_slack_ns,0.038195
 cluster,synth_cells,9882
 cluster,timed_endpoints,17470
 cluster,wire_length_um,209265

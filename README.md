@@ -11,9 +11,9 @@ and the cluster is the second level.
 
 <img src="doc/images/tile/6_final.png" width="420" alt="Routed tile">
 
-The picture shows the routed and filled tile (145.16 x 104.16 um) of run 13:
+The picture shows the routed and filled tile (145.16 x 104.16 um) of run 33:
 the instruction SRAM at the south-west, bank A and bank W in two columns, and
-logic, mostly covered by fill, between them. The routed cluster of run 29
+logic, mostly covered by fill, between them. The routed cluster of run 34
 (664.64 x 232.32 um) holds the eight tiles in two rows of four, with the top's
 logic in the channels and the west strip.
 
@@ -24,18 +24,18 @@ logic in the channels and the west strip.
 The table gives each target of the specification with the figure measured so
 far and the run that made it. Runs are recorded in `runs/` (`runs/runs.csv`
 and one record each), and `signoff run` figures in `runs/signoff.csv`. The
-tile's figures come from run 13, built by `make tile` from commit `6cbf50c`
-(the RTL of commit `5731cf9`), and its sign-off figures from `signoff run` on
-that layout. The cluster's figures come from run 29, built from the placed
-database of run 28 by the flow of commit `affc7e0` against the final views of
-run 13, with `signoff run --record` and `make cluster-checks` on it; the
-figures of the gate-level runs come from `signoff run --only
-lock,design,bench,gatesim` on commit `3506373`; the tile's sign-off was run
-again on the RTL of commit `e9da849` with the same result. Runs 31 and 32,
-the ECO stages on the routed databases of runs 13 and 29, stay out of the
-chain to GDS (see Status); they were made by the ECO scripts of commit
-`5663047`, and their figures are given in their own rows and records. The bench
-figures come from `signoff run --only bench`. Timing through the SRAMs rests on their
+tile's figures come from run 33: the routed tile of run 13 (built by `make
+tile` from commit `6cbf50c`, the RTL of commit `5731cf9`) taken through the
+ECO stage of commit `6d3cb28` (`make tile`), with `signoff run --record` on
+it. The cluster's figures come from run 34: the routed top of run 29 (from the
+placed database of run 28, by the flow of commit `affc7e0`) taken through the
+threshold-swap stage of commit `1d3b7f1` against run 33's tile views, with
+`signoff run --record`, `make check-cluster-skew check-flat-timing
+check-vt-share scan-sim-cluster` and `signoff run --only
+slack,electrical,clocks,levels` on it. Placement figures of the cluster
+(channels) are run 29's, which the swaps do not change. The figures of the
+gate-level runs come from the sign-off runs named. The bench figures come from
+`signoff run --only bench`. Timing through the SRAMs rests on their
 typical-only views and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -44,24 +44,25 @@ typical-only views and is an estimate.
 | MAC busy in a burst | 100% | 100% (4 lanes) | tile bench `mac`, `core_mac` |
 | Ingress beats | 100% | 100% | cluster bench `workload` |
 | Egress beats | 100% | 100% | cluster bench `workload` |
-| Main clock, tile, SS with 5% OCV | 1,176 ps, slack >= 0 | -4.4 ps routed, 1 of 10,160 endpoints; the tile ECO (out of the chain) reached +5.7 ps, but left 3 DRC violations | run 13, tile sign-off; run 31 |
-| Hold at FF, uncertainty 8 ps | slack >= 0 | tile +4.3 ps routed | run 13, tile sign-off |
-| Tile cells | about 24,000 placed | 36,142 synthesized, 35,046 placed, 37,504 routed | run 13 |
+| Main clock, tile, SS with 5% OCV | 1,176 ps, slack >= 0 | +5.4 ps routed, after the ECO's four threshold swaps (run 13 had -4.4 ps) | run 33, tile sign-off |
+| Hold at FF, uncertainty 8 ps | slack >= 0 | tile +4.3 ps routed | run 33, tile sign-off |
+| Tile cells | about 24,000 placed | 36,142 synthesized, 35,046 placed, 37,507 routed (open: 46% over) | runs 13, 33 |
 | Tile outline | about 1.4:1, 54% | 145.16 x 104.16 um (1.39:1), 54.2% placed, 56.5% routed | run 13 |
-| Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck) | run 13, tile sign-off |
-| Tile IR drop | 1.5% | passes (`ir` check) | run 13, tile sign-off |
-| Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | both pass; tile clk insertion 176.6 to 241.9 ps at SS in the slow view | run 13, tile sign-off |
-| Cluster top cells | about 12,000 | 9,882 synthesized, 16,213 routed | run 29 |
-| Cluster DRC and LVS | clean | clean | run 29, cluster sign-off |
+| Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck); routing check clean | run 33, tile sign-off |
+| Tile IR drop | 1.5% | passes (`ir` check) | run 33, tile sign-off |
+| Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | both pass; tile clk insertion 176.6 to 241.9 ps at SS in the slow view | run 33, tile sign-off |
+| Cluster top cells | about 12,000 | 9,882 synthesized, 16,213 routed | runs 29, 34 |
+| Cluster DRC and LVS | clean | clean; routing check clean | run 34, cluster sign-off |
 | Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 29 |
-| SLVT share | at most 28% | 3.8% in the tile, 0.4% in the top, 3.7% flat (316,245 cells) | run 29 |
-| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | runs 13, 29 |
-| Skew across the cluster | at most 100 ps | 151.2 ps on clk, 168.0 ps on ring_clk at SS; 105.2 and 135.5 ps at FF (flat, routed); the cluster ECO (out of the chain) reached 97.2 and 98.4 ps at SS, 73.2 and 81.4 ps at FF, on the flow's extraction | run 29; run 32 |
-| Cluster clocks | clock slew 60 ps at TT, port skew | pass | run 29, cluster sign-off |
-| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | stream and ring ports met; setup misses only on scan inputs into the tiles (-39.1 ps, 2 endpoints) | run 29, cluster sign-off |
-| Cluster timing, SS and FF | slack >= 0 | sign-off: setup -39.1 ps at SS, hold -39.8 ps at FF (71 endpoints); flat: setup -90.6 ps at SS, hold -39.8 ps at FF | run 29 |
-| Cluster IR drop | 1.5% | passes (`ir` check) | run 29, cluster sign-off |
-| Sign-off | SIGNOFF PASS at every level | tile (run 13): SIGNOFF OPEN, 26 checks pass, slack and electrical pending; cluster (run 29): SIGNOFF FAIL, 23 checks pass, with IR drop and clock slew failing only because their pending rows had become obsolete (both pass on their own); slack, slew and the tile's level open; the gate-level runs pass on commit `3506373` | tile and cluster sign-off |
+| SLVT share | at most 28% | 3.8% in the tile, 1.0% in the top, 3.7% flat (316,269 cells) | runs 33, 34 (`make check-vt-share`) |
+| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | runs 33, 34 |
+| Skew across the cluster | at most 100 ps | 84.5 ps on clk, 85.8 ps on ring_clk at SS; 76.2 and 85.0 ps at FF (flat, routed, `make check-cluster-skew`; run 29 had 151.2 and 168.0 ps at SS) | run 34 |
+| Cluster clocks | clock slew 60 ps at TT, port skew | pass | run 34, cluster sign-off |
+| Cluster slew | 320 ps, the cells' Liberty limit | 38 pins over at SS, worst 469 ps at a long-wire buffer (open; run 29 had 45 and 479 ps) | run 34, cluster sign-off |
+| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | met, the scan ports' own 20% budgets too | run 34, cluster sign-off |
+| Cluster timing, SS and FF | slack >= 0 | sign-off: setup +38.2 ps at SS, hold -11.1 ps at FF (28 endpoints, open); flat: setup +8.7 ps at SS, hold -11.1 ps at FF (open) | run 34 |
+| Cluster IR drop | 1.5% | passes (`ir` check) | run 34, cluster sign-off |
+| Sign-off | SIGNOFF PASS at every level | tile (run 33): SIGNOFF PASS, 28 checks; cluster (run 34): SIGNOFF OPEN, 27 checks pass, slack (hold at FF) and electrical (slew) open, each with its pending row | tile and cluster sign-off |
 
 ## Status
 
@@ -70,34 +71,32 @@ of both levels, frozen; the Murphi models of the link and the router pipeline
 (`make model`); both self-checking benches with all four figures at their
 targets; coverage (98.8% of lines and 98.3% of branches at the tile, 99.0%
 and 98.6% at the cluster) and mutants (30 of 30 and 20 of 20 caught at both
-levels), both in CI; the constraints of both levels in both modes; both levels
-through routing and GDS with DRC, LVS, IR drop, equivalence, placement,
-routing, crossings, power and the clock checks passing; the tile's abstract
-and its three timing views; the scan shift simulation, the reset X check and
-the gate-level runs at both levels (the cluster's on commit `3506373`).
+levels), both in CI; the constraints of both levels in both modes; the tile,
+signed off (SIGNOFF PASS, run 33), with its abstract and its three timing
+views; the cluster through routing and GDS with DRC, LVS, IR drop, routing,
+equivalence, power, the clocks, the gate-level runs (24 of 24) and the
+levels check passing (SIGNOFF OPEN, run 34); flat skew
+within 100 ps at both corners, and flat and sign-off setup; the scan shift
+simulation, the reset X check and the SLVT share at both levels.
 
-Open, each with its figure in `signoff/pending`. The tile misses the period
-by 4.4 ps at one endpoint, and three of its scan inputs reach their first flop
-without a buffer. The cluster misses hold by up to 39.8 ps at FF and setup by
-39.1 ps on two scan inputs, 45 pins are over the slew limit on routed
-parasitics, and flat skew is 151.2 ps on `clk` and 168.0 ps on `ring_clk`.
+Open, each with its figure in `signoff/pending`. The cluster misses hold at
+FF by 11.1 ps on 28 endpoints, between early and late registers of the top on
+short paths, in sign-off and in flat timing; 38 pins of the top are over the
+320 ps slew limit on long wires. The tile has 37,507 cells against about
+24,000. The design is not signed off at the cluster level.
 
-The ECO stages now route only the nets that their edits touched, with every
-other net frozen (`flow/scripts/route_frozen.tcl`, `flow/scripts/eco_route.tcl`),
-and the tile's ended in 26 minutes where run 30's reroute never ended. On the tile (run 31)
-the ECO closed setup (+5.7 ps at SS) and hold (+9.9 ps at FF) and buffered
-the three scan inputs, and every other sign-off check passed, but the router
-does not hold its new wires to the corner-spacing rule against frozen nets:
-the routing check found 15 markers and the kit's DRC deck 3 violations
-(M2.S.6), and neither a halo of routed neighbours nor a second reroute of the
-marked nets removed them. On the cluster (run 32) two ECO rounds, relays and
-removal of 157 buffers without loads, then delay chains on routed parasitics,
-brought flat skew within 100 ps at both corners (on the flow's extraction)
-and hold at FF to -18.0 ps, but setup on the scan inputs into `u_tile_0_3`
-fell to -234.9 ps and the routing check found 184 markers against frozen
-nets. Both stages
-stay out of the chain to GDS, so the figures above are those of runs 13 and
-29. The ECO revision is not started. The design is not signed off.
+How the last misses were closed: the tile's ECO stage (`make tile-eco`, in the
+chain) repairs setup by threshold swaps alone, which keep every cell's layout,
+buffers the three unbuffered scan inputs, and routes only those six nets with
+every other net frozen, holding the wires of nets beside the swapped cells over
+the incremental global route (run 33). The cluster's new stage
+(`flow/scripts/cluster_vt_balance.tcl`, in the chain) reads both levels flat
+and balances the clock trees, speeds the slow drivers and repairs setup by
+threshold swaps only, so that no wire is routed again (run 34). The
+cluster's ECO rounds that insert cells (`make cluster-eco`, run 32) stay out of
+the chain: their routes among frozen nets break corner spacing. Neither the
+delay cells that the hold misses need nor the buffers for the slew misses were
+put in. The ECO revision (top-level I/O) is not started.
 
 ## RTL freeze
 
@@ -152,4 +151,5 @@ built-in `read_slang`, Verilator 5, Icarus Verilog, KLayout, and, for
 | `make synth`, `make place` | Synthesis and placement of both levels |
 | `make signoff` | Every level from a clean checkout to GDS, then the full sign-off and the project's own scripts |
 | `make cluster-checks` | The project's flat timing, flat skew, channel, SLVT share, reset and scan shift checks on the routed cluster |
-| `make tile-eco`, `make cluster-eco` | The routed-database ECO stages, which route only their own nets; outside the chain to GDS, because their routes leave corner-spacing violations against frozen nets (run 31) and the cluster's rounds worsen setup on the scan inputs (run 32) |
+| `make tile-eco` | The tile's routed-database ECO stage (threshold swaps and scan-input buffers, routing only the new nets), part of the chain to GDS (run 33) |
+| `make cluster-eco` | The cluster's ECO rounds that insert cells and route only their own nets; outside the chain, because their routes leave corner-spacing violations against frozen nets and worsen setup on the scan inputs (run 32) |
