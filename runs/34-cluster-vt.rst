@@ -53,9 +53,11 @@ checks (``signoff run --only``, a folder of its own):
   left the scan output path of 34c out); 118 swaps at SS, flat setup +8.7 ps.
   A hold step at FF (tree cells above each register that missed hold made
   faster where the design's least hold slack rose and no sink came before the
-  clock's earliest) ended the sta session without a message during its first
-  pass, first with a path search and then with the timer's own least slack for
-  each trial, and was taken out.
+  clock's earliest) was tried twice: with a path search for the least hold
+  slack after each trial it had not ended its first pass after 15 minutes and
+  was stopped by hand; with the timer's own least slack (``worst_slack -min``)
+  the sta session ended without a message during the first pass. The step was
+  taken out and not debugged.
 * 34 (the stage as committed, ``1d3b7f1``): the slow corner's 118 swaps and
   the clock balance at FF, 121 cells in all (62 slew, 26 clock and 65 setup
   swaps at SS, 7 clock swaps at FF, some on the same cells).
