@@ -54,8 +54,8 @@ checks (``signoff run --only``, a folder of its own):
   A hold step at FF (tree cells above each register that missed hold made
   faster where the design's least hold slack rose and no sink came before the
   clock's earliest) was tried twice: with a path search for the least hold
-  slack after each trial it had not ended its first pass after 15 minutes and
-  was stopped by hand; with the timer's own least slack (``worst_slack -min``)
+  slack after each trial it had not ended its first pass after about four
+  minutes and was stopped by hand; with the timer's own least slack (``worst_slack -min``)
   the sta session ended without a message during the first pass. The step was
   taken out and not debugged.
 * 34 (the stage as committed, ``1d3b7f1``): the slow corner's 118 swaps and
