@@ -58,3 +58,7 @@ min = 100                          # one 64-bit beat per cycle
 [[goal]]
 figure = "bench_egress_beats_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 154500                       # outline at RTL freeze: 664.64 x 232.32 um, two rows of four tiles

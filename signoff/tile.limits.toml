@@ -39,3 +39,7 @@ max = 5                            # west in to east out, no contention
 [[goal]]
 figure = "bench_mac_busy_pct"
 min = 100                          # one MAC per lane per cycle in a burst
+
+[[goal]]
+figure = "die_area_um2"
+max = 15200                        # outline at RTL freeze: 145.16 x 104.16 um, 54% utilization, 1.39:1
