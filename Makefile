@@ -5,7 +5,21 @@ SHELL    := /bin/bash
 THREADS  ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-function ci-flow early bench model synth place signoff clean
+.PHONY: all ci ci-function ci-flow early bench model synth place signoff clean content
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage depends on the checksums of its committed inputs, not on their dates, because every
+# checkout is new: a stamp is rewritten only when its file's content changes.
+src = $(foreach file,$(1),$(if $(filter build/% /%,$(file)),$(file),build/stamps/$(file).sum))
+
+build/stamps/%.sum: % content
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+content:
 
 all: place
 
@@ -59,7 +73,7 @@ PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1
                $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef
 
-doc/images/%.png: build/%.odb scripts/layout_picture.py scripts/write_def.tcl
+doc/images/%.png: $(call src,build/%.odb scripts/layout_picture.py scripts/write_def.tcl)
 	@mkdir -p $(@D) build/pictures
 	PICTURE_DB=$< PICTURE_DEF=build/pictures/$(subst /,_,$*).def openroad -no_init -no_splash -exit scripts/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/$(subst /,_,$*).def -rd width=700 \

@@ -24,14 +24,13 @@ CLUSTER_LIBRARIES     = FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS) $(CLUSTER_TILE_VIEWS)/
 
 cluster-scan: build/cluster/4_scan.odb
 
-build/cluster/4_scan.odb: build/cluster/3_place.odb $(CLUSTER_TILE_CHAINS) flow/scripts/cluster_scan.tcl \
-                          flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl constraints/cluster.sdc
-	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
+build/cluster/4_scan.odb build/cluster/scan_chains.rpt &: $(call src,build/cluster/3_place.odb $(CLUSTER_TILE_CHAINS) flow/scripts/cluster_scan.tcl \
+                          flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl constraints/cluster.sdc)
+	FLOW_INPUT=$< FLOW_OUTPUT=build/cluster/4_scan.odb FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  SCAN_SYNCHRONIZERS=6 SCAN_MAX_LENGTH=600 SCAN_BLOCK_CHAINS=$(CLUSTER_TILE_CHAINS) \
 	  SCAN_REPORT=build/cluster/scan_chains.rpt \
 	  $(CLUSTER_OPENROAD) -log build/cluster/4_scan.log flow/scripts/cluster_scan.tcl
 
-build/cluster/scan_chains.rpt: build/cluster/4_scan.odb
 
 scan-sim-cluster: build/cluster/6_final.v build/cluster/scan_chains.rpt $(CLUSTER_TILE_NETLIST)
 	tclsh scripts/scan_shift_sim.tcl -top cluster -chains build/cluster/scan_chains.rpt \
@@ -43,8 +42,8 @@ scan-sim-cluster: build/cluster/6_final.v build/cluster/scan_chains.rpt $(CLUSTE
 
 cluster-cts: build/cluster/5_cts.odb
 
-build/cluster/5_cts.odb: build/cluster/4_scan.odb $(CLUSTER_TILE_VIEWS)/tile_slow.lib $(CLUSTER_TILE_VIEWS)/tile_fast.lib \
-                         flow/scripts/cluster_cts.tcl flow/scripts/cluster_balance.tcl constraints/cluster.sdc
+build/cluster/5_cts.odb: $(call src,build/cluster/4_scan.odb $(CLUSTER_TILE_VIEWS)/tile_slow.lib $(CLUSTER_TILE_VIEWS)/tile_fast.lib \
+                         flow/scripts/cluster_cts.tcl flow/scripts/cluster_balance.tcl constraints/cluster.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  FLOW_TILE_LIB_SLOW=$(CLUSTER_TILE_VIEWS)/tile_slow.lib FLOW_TILE_LIB_FAST=$(CLUSTER_TILE_VIEWS)/tile_fast.lib \
 	  $(CLUSTER_OPENROAD) -log build/cluster/5_cts.log flow/scripts/cluster_cts.tcl
@@ -59,7 +58,7 @@ cluster-final: build/cluster/6_final.odb
 cluster-gds: build/cluster/6_final.gds
 cluster-picture: build/cluster/cluster.png
 
-build/cluster/6_route.odb: build/cluster/5_cts.odb flow/scripts/cluster_route.tcl constraints/cluster.sdc
+build/cluster/6_route.odb: $(call src,build/cluster/5_cts.odb flow/scripts/cluster_route.tcl constraints/cluster.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_route.log flow/scripts/cluster_route.tcl
 
@@ -77,15 +76,15 @@ CLUSTER_ECO = FLOW_SDC=constraints/cluster.sdc FLOW_REPORTS=build/cluster $(CLUS
               FLOW_SETUP_LOW=scan_en FLOW_SETUP_MARGIN=10 FLOW_HOLD_MARGIN=15 \
               FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 FLOW_ECO_HALO=-1
 
-build/cluster/6_eco1.odb: build/cluster/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
+build/cluster/6_eco1.odb: $(call src,build/cluster/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
                           flow/scripts/cluster_clock_repair.tcl $(CLUSTER_TILE_VIEWS)/tile_slow.lib \
-                          $(CLUSTER_TILE_VIEWS)/tile_fast.lib constraints/cluster.sdc
+                          $(CLUSTER_TILE_VIEWS)/tile_fast.lib constraints/cluster.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(CLUSTER_ECO) FLOW_ECO_HOOK=flow/scripts/cluster_clock_repair.tcl FLOW_ECO_REPAIR=0 \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_eco1.log flow/scripts/eco.tcl
 
-build/cluster/6_eco.odb: build/cluster/6_eco1.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
+build/cluster/6_eco.odb: $(call src,build/cluster/6_eco1.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
                          flow/scripts/cluster_eco_balance.tcl flow/scripts/cluster_balance.tcl \
-                         $(CLUSTER_TILE_VIEWS)/tile_slow.lib $(CLUSTER_TILE_VIEWS)/tile_fast.lib constraints/cluster.sdc
+                         $(CLUSTER_TILE_VIEWS)/tile_slow.lib $(CLUSTER_TILE_VIEWS)/tile_fast.lib constraints/cluster.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(CLUSTER_ECO) FLOW_ECO_HOOK=flow/scripts/cluster_eco_balance.tcl FLOW_ECO_DESIGN=1 \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_eco.log flow/scripts/eco.tcl
 
@@ -98,10 +97,9 @@ build/cluster/6_eco.odb: build/cluster/6_eco1.odb flow/scripts/eco.tcl flow/scri
 CLUSTER_VT_TARGET ?= 85
 CLUSTER_VT_SLEW   ?= 310
 CLUSTER_VT_SETUP  ?= 40
-build/cluster/6_vt_before.v: build/cluster/6_route.odb flow/scripts/cluster_vt_extract.tcl
-	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(CLUSTER_OPENROAD) -log build/cluster/6_vt_extract.log flow/scripts/cluster_vt_extract.tcl
+build/cluster/6_vt_before.v build/cluster/6_vt_before.spef &: $(call src,build/cluster/6_route.odb flow/scripts/cluster_vt_extract.tcl)
+	FLOW_INPUT=$< FLOW_OUTPUT=build/cluster/6_vt_before.v $(CLUSTER_OPENROAD) -log build/cluster/6_vt_extract.log flow/scripts/cluster_vt_extract.tcl
 
-build/cluster/6_vt_before.spef: build/cluster/6_vt_before.v
 
 CLUSTER_VT_FLAT = FLAT_TOP_NETLIST=build/cluster/6_vt_before.v FLAT_TILE_NETLIST=$(CLUSTER_TILE_NETLIST) \
                   FLAT_TOP_SPEF=build/cluster/6_vt_before.spef FLAT_TILE_SPEF=$(CLUSTER_TILE_SPEF) \
@@ -111,7 +109,7 @@ CLUSTER_VT_DEPS = build/cluster/6_vt_before.v build/cluster/6_vt_before.spef $(C
                   constraints/cluster.sdc constraints/cluster_func.sdc
 
 # Slew, clock balance and setup (paths under 40 ps of slack) at the slow corner
-build/cluster/6_vt_swaps_slow.txt: $(CLUSTER_VT_DEPS)
+build/cluster/6_vt_swaps_slow.txt: $(call src,$(CLUSTER_VT_DEPS))
 	FLAT_CORNER=slow FLAT_LIBS="$(FLOW_SLOW_LIBS)" $(CLUSTER_VT_FLAT) VT_SLEW=$(CLUSTER_VT_SLEW) VT_SETUP_MARGIN=$(CLUSTER_VT_SETUP) \
 	  VT_STEPS="slew clock setup" VT_SWAPS=$@.tmp VT_REPORT=build/cluster/6_vt_balance_slow.rpt \
 	  $(CLUSTER_STA) flow/scripts/cluster_vt_balance.tcl > build/cluster/6_vt_balance_slow.log 2>&1 \
@@ -121,37 +119,37 @@ build/cluster/6_vt_swaps_slow.txt: $(CLUSTER_VT_DEPS)
 # The clock balance again at the fast corner, on top of the slow corner's swaps. A hold step
 # there (faster tree cells above registers that miss hold) ended the sta session without a
 # message at its first pass, and was taken out (run 34).
-build/cluster/6_vt_swaps.txt: build/cluster/6_vt_swaps_slow.txt $(CLUSTER_VT_DEPS)
+build/cluster/6_vt_swaps.txt: $(call src,build/cluster/6_vt_swaps_slow.txt $(CLUSTER_VT_DEPS))
 	FLAT_CORNER=fast FLAT_LIBS="$(FLOW_FAST_LIBS)" $(CLUSTER_VT_FLAT) VT_PRESWAPS=$< \
 	  VT_STEPS="clock" VT_SWAPS=$@.tmp VT_REPORT=build/cluster/6_vt_balance_fast.rpt \
 	  $(CLUSTER_STA) flow/scripts/cluster_vt_balance.tcl > build/cluster/6_vt_balance_fast.log 2>&1 \
 	  || (tail -20 build/cluster/6_vt_balance_fast.log; exit 1)
 	mv $@.tmp $@
 
-build/cluster/6_vt.odb: build/cluster/6_route.odb build/cluster/6_vt_swaps.txt flow/scripts/cluster_vt_apply.tcl
+build/cluster/6_vt.odb: $(call src,build/cluster/6_route.odb build/cluster/6_vt_swaps.txt flow/scripts/cluster_vt_apply.tcl)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ VT_SWAPS=build/cluster/6_vt_swaps.txt \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_vt.log flow/scripts/cluster_vt_apply.tcl
 
-build/cluster/6_final.odb: build/cluster/6_vt.odb flow/scripts/cluster_final.tcl constraints/cluster.sdc
-	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
+build/cluster/6_final.odb build/cluster/6_final.v build/cluster/6_final.def build/cluster/6_final.spef &: $(call src,build/cluster/6_vt.odb \
+                          flow/scripts/cluster_final.tcl constraints/cluster.sdc)
+	FLOW_INPUT=$< FLOW_OUTPUT=build/cluster/6_final.odb FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_final.log flow/scripts/cluster_final.tcl
 
-build/cluster/6_final.v build/cluster/6_final.def build/cluster/6_final.spef: build/cluster/6_final.odb
 
 # The technology file names the LEFs relative to the DEF's folder, as the stream-out reads them.
-build/cluster/klayout.lyt: $(CLUSTER_TILE_VIEWS)/tile.lef
+build/cluster/klayout.lyt: $(call src,$(CLUSTER_TILE_VIEWS)/tile.lef)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $@ --reference-dir build/cluster \
 	  --lef-files $(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(CLUSTER_TILE_VIEWS)/tile.lef)
 
 # The tile's SRAMs are empty cells in its GDS, as the kit has no layout of them.
-build/cluster/6_final.gds: build/cluster/6_final.def build/cluster/klayout.lyt $(CLUSTER_TILE_GDS)
+build/cluster/6_final.gds: $(call src,build/cluster/6_final.def build/cluster/klayout.lyt $(CLUSTER_TILE_GDS))
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cluster -rd in_def=build/cluster/6_final.def \
 	  -rd in_files="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CLUSTER_TILE_GDS)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=build/cluster/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/cluster/6_final_gds.log 2>&1 || (cat build/cluster/6_final_gds.log; exit 1)
 
-build/cluster/cluster.png: build/cluster/6_final.def build/cluster/klayout.lyt flow/scripts/cluster_picture.py
+build/cluster/cluster.png: $(call src,build/cluster/6_final.def build/cluster/klayout.lyt flow/scripts/cluster_picture.py)
 	$(PYTHON_EXE) flow/scripts/cluster_picture.py build/cluster/klayout.lyt $< $@
 
 # ============================================================================

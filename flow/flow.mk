@@ -67,41 +67,41 @@ tile-gds: build/tile/6_final.gds build/tile/tile.png
 tile-views: build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_fast.lib build/tile/tile_typical.lib
 tile: tile-gds tile-views
 
-build/tile/1_synth.v: $(TILE_RTL) flow/tile/config.mk flow/scripts/synth.tcl constraints/tile.sdc
+build/tile/1_synth.v: $(call src,$(TILE_RTL) flow/tile/config.mk flow/scripts/synth.tcl constraints/tile.sdc)
 	@mkdir -p $(@D)
 	$(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/tile/config.mk clean_synth
 	$(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/tile/config.mk FLOW_RTL="$(abspath $(TILE_RTL))" \
 	  $(FLOW_WORK)/results/asap7/tile/base/1_2_yosys.v
 	cp $(FLOW_WORK)/results/asap7/tile/base/1_2_yosys.v $@
 
-build/tile/2_1_floorplan.odb: build/tile/1_synth.v flow/scripts/tile_floorplan.tcl flow/scripts/scan_replace.tcl \
-                              flow/scripts/libraries.tcl constraints/tile.sdc
+build/tile/2_1_floorplan.odb: $(call src,build/tile/1_synth.v flow/scripts/tile_floorplan.tcl flow/scripts/scan_replace.tcl \
+                              flow/scripts/libraries.tcl constraints/tile.sdc)
 	FLOW_NETLIST=$< FLOW_OUTPUT=$@ SCAN_SYNCHRONIZERS=4 \
 	  $(OPENROAD) -log build/tile/2_1_floorplan.log flow/scripts/tile_floorplan.tcl
 
-build/tile/2_floorplan.odb: build/tile/2_1_floorplan.odb flow/scripts/tile_grid.tcl
+build/tile/2_floorplan.odb: $(call src,build/tile/2_1_floorplan.odb flow/scripts/tile_grid.tcl)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(OPENROAD) -log build/tile/2_2_grid.log flow/scripts/tile_grid.tcl
 
 # Chain 9 holds the ring_clk flops.
 TILE_SCAN = SCAN_MAX_LENGTH=600 SCAN_REPORT=build/tile/scan_chains.rpt \
             SCAN_CHAINS="clk clk clk clk clk clk clk clk clk ring_clk"
 
-build/tile/3_place.odb: build/tile/2_floorplan.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
-                        flow/scripts/scan_enable_tree.tcl flow/scripts/report_stage.tcl constraints/tile.sdc
-	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/tile.sdc FLOW_REPORTS=build/tile FLOW_DENSITY=0.60 $(TILE_SCAN) \
+build/tile/3_place.odb build/tile/scan_chains.rpt &: $(call src,build/tile/2_floorplan.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+                        flow/scripts/scan_enable_tree.tcl flow/scripts/report_stage.tcl constraints/tile.sdc)
+	FLOW_INPUT=$< FLOW_OUTPUT=build/tile/3_place.odb FLOW_SDC=constraints/tile.sdc FLOW_REPORTS=build/tile FLOW_DENSITY=0.60 $(TILE_SCAN) \
 	  $(OPENROAD) -log build/tile/3_place.log flow/scripts/place.tcl
 
 TILE_STAGE = FLOW_SDC=constraints/tile.sdc FLOW_REPORTS=build/tile FLOW_HOLD_MARGIN=10 FLOW_LAYER_ADJUSTMENT=0.25 \
              FLOW_SETUP_MARGIN=10 FLOW_GATE_SPAN=25
 
-build/tile/4_cts.odb: build/tile/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/report_stage.tcl \
-                      constraints/tile.sdc
+build/tile/4_cts.odb: $(call src,build/tile/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/report_stage.tcl \
+                      constraints/tile.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/4_cts.log flow/scripts/cts.tcl
 
-build/tile/5_1_grt.odb: build/tile/4_cts.odb flow/scripts/global_route.tcl
+build/tile/5_1_grt.odb: $(call src,build/tile/4_cts.odb flow/scripts/global_route.tcl)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/5_1_grt.log flow/scripts/global_route.tcl
 
-build/tile/5_route.odb: build/tile/5_1_grt.odb flow/scripts/detail_route.tcl
+build/tile/5_route.odb: $(call src,build/tile/5_1_grt.odb flow/scripts/detail_route.tcl)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/5_2_route.log flow/scripts/detail_route.tcl
 
 # The last setup misses are repaired on routed parasitics by threshold swaps alone, which keep
@@ -111,35 +111,35 @@ build/tile/5_route.odb: build/tile/5_1_grt.odb flow/scripts/detail_route.tcl
 # (eco.tcl). Hold, which passes, is left as it is. Run 33 passed sign-off in full this way.
 # Sizing and hold buffers (run 31) rerouted 115 nets, and the router does not hold new wires to
 # the corner-spacing rule against frozen nets: sign-off's routing check found 15 markers.
-build/tile/5_3_eco.odb: build/tile/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
+build/tile/5_3_eco.odb: $(call src,build/tile/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
                         flow/scripts/tile_eco.tcl \
                         flow/scripts/report_stage.tcl \
-                        constraints/tile.sdc
+                        constraints/tile.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) FLOW_SIGNAL_LAYERS=M2-M6 FLOW_CLOCK_LAYERS=M4-M6 FLOW_ECO_HALO=-1 \
 	  FLOW_ECO_SEQUENCE=vt_swap FLOW_ECO_HOLD=0 FLOW_ECO_HOOK=flow/scripts/tile_eco.tcl $(OPENROAD) -log build/tile/5_3_eco.log flow/scripts/eco.tcl
 
-build/tile/6_final.odb: build/tile/5_3_eco.odb flow/scripts/final.tcl
-	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) $(OPENROAD) -log build/tile/6_final.log flow/scripts/final.tcl
+build/tile/6_final.odb build/tile/6_final.def build/tile/6_final.v build/tile/6_final.spef &: $(call src,build/tile/5_3_eco.odb \
+                          flow/scripts/final.tcl)
+	FLOW_INPUT=$< FLOW_OUTPUT=build/tile/6_final.odb $(TILE_STAGE) $(OPENROAD) -log build/tile/6_final.log flow/scripts/final.tcl
 
-build/tile/6_final.def build/tile/6_final.v build/tile/6_final.spef: build/tile/6_final.odb
 
 # ============================================================================
 # Tile GDS and picture
 # ============================================================================
 
 # The layer file names its LEFs from the DEF's folder, so it is written there.
-build/tile/klayout.lyt: $(KIT)/KLayout/asap7.lyt
+build/tile/klayout.lyt: $(call src,$(KIT)/KLayout/asap7.lyt)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir build/tile
 
 # The kit has no layout of the fakeram macros, which stay empty cells.
-build/tile/6_final.gds: build/tile/6_final.def build/tile/klayout.lyt
+build/tile/6_final.gds: $(call src,build/tile/6_final.def build/tile/klayout.lyt)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tile -rd in_def=$< \
 	  -rd in_files="$(foreach vt,$(FLOW_VT),$(KIT)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=build/tile/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/tile/6_gds.log 2>&1 || (tail build/tile/6_gds.log; exit 1)
 
-build/tile/tile.png: build/tile/6_final.gds flow/scripts/layout_image.py
+build/tile/tile.png: $(call src,build/tile/6_final.gds flow/scripts/layout_image.py)
 	klayout -zz -rd gds=$< -rd layers=$(KIT)/KLayout/asap7.lyp -rd image=$@ -rd width=800 \
 	  -r flow/scripts/layout_image.py
 
@@ -149,19 +149,18 @@ build/tile/tile.png: build/tile/6_final.gds flow/scripts/layout_image.py
 
 TILE_VIEW = flow/scripts/tile_abstract.tcl constraints/tile.sdc constraints/tile_views.sdc
 
-build/tile/tile_slow.lib: build/tile/6_final.odb $(TILE_VIEW)
-	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SPEF=build/tile/6_final.spef FLOW_CORNERS=slow FLOW_LEF=build/tile/tile.lef \
+build/tile/tile_slow.lib build/tile/tile.lef &: $(call src,build/tile/6_final.odb $(TILE_VIEW))
+	FLOW_INPUT=$< FLOW_OUTPUT=build/tile/tile_slow.lib FLOW_SPEF=build/tile/6_final.spef FLOW_CORNERS=slow FLOW_LEF=build/tile/tile.lef \
 	  $(OPENROAD) -log build/tile/abstract_slow.log flow/scripts/tile_abstract.tcl
 
-build/tile/tile_fast.lib: build/tile/6_final.odb $(TILE_VIEW)
+build/tile/tile_fast.lib: $(call src,build/tile/6_final.odb $(TILE_VIEW))
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SPEF=build/tile/6_final.spef FLOW_CORNERS=fast \
 	  $(OPENROAD) -log build/tile/abstract_fast.log flow/scripts/tile_abstract.tcl
 
-build/tile/tile_typical.lib: build/tile/6_final.odb $(TILE_VIEW)
+build/tile/tile_typical.lib: $(call src,build/tile/6_final.odb $(TILE_VIEW))
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SPEF=build/tile/6_final.spef FLOW_CORNERS=typical \
 	  $(OPENROAD) -log build/tile/abstract_typical.log flow/scripts/tile_abstract.tcl
 
-build/tile/tile.lef: build/tile/tile_slow.lib
 
 # ============================================================================
 # Tile scan shift
@@ -188,23 +187,23 @@ cluster-synth: build/cluster/1_synth.v
 cluster-floorplan: build/cluster/2_floorplan.odb
 cluster-place: build/cluster/3_place.odb
 
-build/cluster/1_synth.v: $(CLUSTER_RTL) flow/cluster/config.mk flow/scripts/synth.tcl constraints/cluster.sdc
+build/cluster/1_synth.v: $(call src,$(CLUSTER_RTL) flow/cluster/config.mk flow/scripts/synth.tcl constraints/cluster.sdc)
 	@mkdir -p $(@D)
 	$(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/cluster/config.mk clean_synth
 	$(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/cluster/config.mk FLOW_RTL="$(abspath $(CLUSTER_RTL))" \
 	  $(FLOW_WORK)/results/asap7/cluster/base/1_2_yosys.v
 	cp $(FLOW_WORK)/results/asap7/cluster/base/1_2_yosys.v $@
 
-build/cluster/2_1_floorplan.odb: build/cluster/1_synth.v build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_fast.lib \
+build/cluster/2_1_floorplan.odb: $(call src,build/cluster/1_synth.v build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_fast.lib \
                              build/tile/tile_typical.lib \
-                             flow/scripts/cluster_floorplan.tcl constraints/cluster.sdc
+                             flow/scripts/cluster_floorplan.tcl constraints/cluster.sdc)
 	FLOW_NETLIST=$< FLOW_OUTPUT=$@ FLOW_TILE_LEF=build/tile/tile.lef $(CLUSTER_LIBS) \
 	  $(OPENROAD) -log build/cluster/2_1_floorplan.log flow/scripts/cluster_floorplan.tcl
 
-build/cluster/2_floorplan.odb: build/cluster/2_1_floorplan.odb flow/scripts/cluster_grid.tcl
+build/cluster/2_floorplan.odb: $(call src,build/cluster/2_1_floorplan.odb flow/scripts/cluster_grid.tcl)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(OPENROAD) -log build/cluster/2_2_grid.log flow/scripts/cluster_grid.tcl
 
-build/cluster/3_place.odb: build/cluster/2_floorplan.odb flow/scripts/place.tcl constraints/cluster.sdc
+build/cluster/3_place.odb: $(call src,build/cluster/2_floorplan.odb flow/scripts/place.tcl constraints/cluster.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc FLOW_REPORTS=build/cluster FLOW_DENSITY=0.60 \
 	  $(CLUSTER_LIBS) $(OPENROAD) -log build/cluster/3_place.log flow/scripts/place.tcl
 
