@@ -43,7 +43,7 @@ scan-sim-cluster: build/cluster/6_final.v build/cluster/scan_chains.rpt $(CLUSTE
 cluster-cts: build/cluster/5_cts.odb
 
 build/cluster/5_cts.odb: $(call src,build/cluster/4_scan.odb $(CLUSTER_TILE_VIEWS)/tile_slow.lib $(CLUSTER_TILE_VIEWS)/tile_fast.lib \
-                         flow/scripts/cluster_cts.tcl flow/scripts/cluster_balance.tcl constraints/cluster.sdc)
+                         flow/scripts/cluster_cts.tcl flow/scripts/cluster_balance.tcl flow/scripts/idle_buffers.tcl constraints/cluster.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  FLOW_TILE_LIB_SLOW=$(CLUSTER_TILE_VIEWS)/tile_slow.lib FLOW_TILE_LIB_FAST=$(CLUSTER_TILE_VIEWS)/tile_fast.lib \
 	  $(CLUSTER_OPENROAD) -log build/cluster/5_cts.log flow/scripts/cluster_cts.tcl
@@ -58,7 +58,7 @@ cluster-final: build/cluster/6_final.odb
 cluster-gds: build/cluster/6_final.gds
 cluster-picture: build/cluster/cluster.png
 
-build/cluster/6_route.odb: $(call src,build/cluster/5_cts.odb flow/scripts/cluster_route.tcl constraints/cluster.sdc)
+build/cluster/6_route.odb: $(call src,build/cluster/5_cts.odb flow/scripts/cluster_route.tcl flow/scripts/idle_buffers.tcl constraints/cluster.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_route.log flow/scripts/cluster_route.tcl
 

@@ -135,10 +135,10 @@ proc gap {clock} {
   expr {$tile_mean - $top_mean}
 }
 
-proc balance_clock {clock cell} {
+proc balance_clock {clock cell {target 0.0}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set gap   [gap $clock]
+  set gap   [expr {[gap $clock] - $target}]
   set step  20.0
   set count 0
   set added 0
@@ -163,12 +163,12 @@ proc balance_clock {clock cell} {
         -buffer_name $name -net_name ${name}_net
       incr added
     }
-    set new_gap [gap $clock]
+    set new_gap [expr {[gap $clock] - $target}]
     set step [expr {abs($gap - $new_gap)}]
     set flipped [expr {($new_gap > 0) != ($gap > 0)}]
     set gap $new_gap
     if {$flipped} break
   }
-  puts [format "cluster_balance: %-9s %d delay buffers added, %d removed, gap %.1f ps at the slow corner" \
-    $clock $added $removed $gap]
+  puts [format "cluster_balance: %-9s %d delay buffers added, %d removed, gap %.1f ps at the slow corner (target %.1f)" \
+    $clock $added $removed [expr {$gap + $target}] $target]
 }

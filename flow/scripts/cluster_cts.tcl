@@ -48,11 +48,13 @@ foreach clock $clocks {
 # Tree of the top's registers
 # ============================================================================
 
+# Dummy loads are left out: the post-route balance works on the routed tree, and run 29 kept
+# 157 cells that drove nothing.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable \
-  -balance_levels \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # ============================================================================
@@ -90,6 +92,33 @@ proc net_driver {net} {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
   return NULL
+}
+
+# A buffer of its own stands beside its registers, so its input wire can be long: run 29's
+# clock_near_55 and clock_near_56 stood 220 um from the driver of their feed and saw 438 ps of
+# slew when routed. Repeaters every 90 um, as on the trunks, carry the feed to it.
+set feed_step  [um 90.0]
+set feed_count 0
+proc feed_chain {feed x y} {
+  global block local_master feed_step feed_count
+  set driver [net_driver $feed]
+  if {$driver eq "NULL"} { return $feed }
+  lassign [$driver getAvgXY] - from_x from_y
+  set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set hops [expr {int(ceil($distance / double($feed_step)))}]
+  for {set hop 1} {$hop < $hops} {incr hop} {
+    incr feed_count
+    set repeater [odb::dbInst_create $block $local_master clock_feed_$feed_count]
+    $repeater setLocation [expr {round($from_x + ($x - $from_x) * $hop / double($hops))}] \
+                          [expr {round($from_y + ($y - $from_y) * $hop / double($hops))}]
+    $repeater setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_feed_${feed_count}_net]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $output
+    set feed $output
+  }
+  return $feed
 }
 
 set ::clock_tree_built 1
@@ -154,12 +183,14 @@ foreach clock $clocks {
       incr sum_y $y
     }
     incr local_buffers
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
     set buffer [odb::dbInst_create $block $local_master ${clock}_local_$local_buffers]
-    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${clock}_local_${local_buffers}_net]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect [feed_chain $feed $x $y]
     [$buffer findITerm Y] connect $output
     foreach iterm $iterms {
       $iterm connect $output
@@ -221,20 +252,26 @@ dict for {key iterms} $long_groups {
     incr sum_y $y
   }
   incr long_buffers
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
   set buffer [odb::dbInst_create $block $local_master clock_near_$long_buffers]
-  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block clock_near_${long_buffers}_net]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect [feed_chain $feed $x $y]
   [$buffer findITerm Y] connect $output
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $output
   }
 }
-puts [format "cluster_cts: %d clock pins far from their leaf buffer, behind %d buffers of their own" \
-  [llength [concat {*}[dict values $long_groups]]] $long_buffers]
+puts [format "cluster_cts: %d clock pins far from their leaf buffer, behind %d buffers of their own, %d feed repeaters" \
+  [llength [concat {*}[dict values $long_groups]]] $long_buffers $feed_count]
+
+# leaf buffers whose registers all moved
+source [file join [file dirname [info script]] idle_buffers.tcl]
+puts "cluster_cts: buffers without loads removed after the tree: [remove_idle_buffers $block]"
 
 # ============================================================================
 # Trunks
@@ -334,9 +371,14 @@ foreach clock $clocks {
 source [file join [file dirname [info script]] cluster_balance.tcl]
 set ::clock_tree_built 1
 read_tile_insertion $clocks
+# The placement estimate puts the top's registers later and the tile pins earlier than the
+# routed parasitics do (run 29 at SS: top registers 30.6 ps earlier when routed, tile clock pins
+# 25.4 ps later on clk; 25.6 and 20.6 ps earlier on ring_clk). Each clock is therefore balanced
+# to the gap between the tiles' and the top's mean that leaves them equal once routed.
+set balance_target [dict create clk -56.0 ring_clk -5.0]
 foreach clock $clocks {
   report_latencies $clock
-  balance_clock $clock BUFx4_ASAP7_75t_R
+  balance_clock $clock BUFx4_ASAP7_75t_R [dict get $balance_target $clock]
 }
 
 # ============================================================================
@@ -365,6 +407,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+puts "cluster_cts: buffers without loads removed after repair: [remove_idle_buffers $block]"
 detailed_placement
 check_placement -verbose
 global_connect

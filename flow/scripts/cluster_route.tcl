@@ -30,13 +30,22 @@ global_route -congestion_report_file ${reports}_congestion.rpt -allow_congestion
 # Repair on global routes
 # ============================================================================
 
-# As after the tree, setup is repaired with the scan enable held low and hold with it free.
+# Routed long wires came out 1.3 to 1.6 times slower than their global-route estimate (run 29:
+# net3289, 222 um along the channel, 313 ps estimated and 479 ps routed at SS). Slew grows
+# with the square of the length, so 100 um keeps such a wire near 100 ps, and the 20% margin
+# covers the estimate's error on shorter ones.
 estimate_parasitics -global_routing
-repair_design
+repair_design -max_wire_length 100 -slew_margin 20
+
+# As after the tree, setup is repaired with the scan enable held low and hold with it free.
+# The hold margin covers the top's clock spread, which routing widened by a third over the
+# global-route estimate (run 29: 66 to 91 ps at FF on clk).
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 20 -max_buffer_percent 30
+source [file join [file dirname [info script]] idle_buffers.tcl]
+puts "cluster_route: buffers without loads removed after repair: [remove_idle_buffers $block]"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file ${reports}_congestion_incremental.rpt
