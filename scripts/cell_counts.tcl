@@ -104,7 +104,37 @@ proc kind_of {leaf type} {
   return other
 }
 
+# A hold buffer is judged by the pins at the end of its chain: the scan pins of flops and clock
+# gates, macro or block inputs, or anything else, which counts as a functional path.
+proc hold_ends {inst} {
+  global hold_memo
+  set name [$inst getName]
+  if {[info exists hold_memo($name)]} { return $hold_memo($name) }
+  set ends {}
+  foreach pin [$inst getITerms] {
+    if {[$pin getIoType] ne "OUTPUT" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    foreach sink [$net getITerms] {
+      if {[$sink getIoType] ne "INPUT"} continue
+      set next [$sink getInst]
+      if {[dict exists $::hold_cells [$next getName]]} {
+        set ends [concat $ends [hold_ends $next]]
+      } elseif {[[$next getMaster] isBlock]} {
+        lappend ends block
+      } elseif {[[$sink getMTerm] getName] in {SI SE}} {
+        lappend ends scan
+      } else {
+        lappend ends functional
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} { lappend ends functional }
+  }
+  set hold_memo($name) [lsort -unique $ends]
+  return $hold_memo($name)
+}
+
 set kinds {netlist port repair tie scan clock hold antenna other}
+set hold_classes {scan block functional}
 set units [lsort [dict keys $synthesized]]
 set columns {}
 foreach database $databases {
@@ -116,6 +146,7 @@ foreach database $databases {
   set unit_count [dict create]
   set kind_count [dict create]
   set others [dict create]
+  set hold_cells [dict create]
   set physical 0
   set macros 0
   foreach inst [$block getInsts] {
@@ -143,12 +174,26 @@ foreach database $databases {
       set kind [kind_of [lindex $parts end] $type]
       dict incr kind_count $kind
       if {$kind eq "other"} { dict set others [join $parts /] 1 }
+      if {$kind eq "hold"} { dict set hold_cells [$inst getName] $inst }
+    }
+  }
+
+  array unset hold_memo
+  set hold_count [dict create]
+  dict for {name inst} $hold_cells {
+    set ends [hold_ends $inst]
+    if {$ends eq "scan"} {
+      dict incr hold_count scan
+    } elseif {"block" in $ends} {
+      dict incr hold_count block
+    } else {
+      dict incr hold_count functional
     }
   }
   foreach unit [dict keys $unit_count] {
     if {$unit ni $units} { lappend units $unit }
   }
-  lappend columns [list [file tail $database] $unit_count $kind_count $physical $macros [dict keys $others]]
+  lappend columns [list [file tail $database] $unit_count $kind_count $physical $macros [dict keys $others] $hold_count]
   odb::dbDatabase_destroy $db
 }
 
@@ -185,6 +230,13 @@ foreach kind $kinds {
   set values [list [expr {$kind eq "netlist" ? [lindex $totals 0] : 0}]]
   foreach column $columns { lappend values [count [lindex $column 2] $kind] }
   row $kind $values
+}
+puts ""
+row "hold ends" [linsert $header 0 ""]
+foreach class $hold_classes {
+  set values {{}}
+  foreach column $columns { lappend values [count [lindex $column 6] $class] }
+  row $class $values
 }
 puts ""
 set values [list $blocks]
