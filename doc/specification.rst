@@ -198,23 +198,73 @@ ring reset never makes the ``clk`` side perform an access twice.
 3.1 Units
 ---------
 
-The tile contains the units below. The cell counts are plan figures, and
-synthesis aims at their sum of 21,500 (section 6.6).
+The tile contains the units below.
 
-====================  ==================  ===========================================  ======
-Unit                  Module              Function                                     Cells
-====================  ==================  ===========================================  ======
-Core                  ``tile_core``       RV32E pipeline, code in the 256x32 SRAM      6,000
-MAC                   ``tile_mac``        ``LANES`` INT8 lanes, 32-bit accumulators    7,000
-Buffer manager        ``tile_bufmgr``     eight circular buffers, flit packing         2,200
-Router                ``tile_router``     multicast wormhole router, routing table     5,000
-Ring node             ``tile_ring_node``  ring stage, crossing, tile registers         1,300
-====================  ==================  ===========================================  ======
+====================  ==================  ===========================================
+Unit                  Module              Function
+====================  ==================  ===========================================
+Core                  ``tile_core``       RV32E pipeline, code in the 256x32 SRAM
+MAC                   ``tile_mac``        ``LANES`` INT8 lanes, 32-bit accumulators
+Buffer manager        ``tile_bufmgr``     eight circular buffers, flit packing
+Router                ``tile_router``     multicast wormhole router, routing table
+Ring node             ``tile_ring_node``  ring stage, crossing
+Tile registers        ``tile_regs``       registers, access sequencer, 256x32 SRAM
+Banks                 ``tile_bank``       four 256x64 macros, one arbiter each
+====================  ==================  ===========================================
 
-The banks (``tile_bank``) hold the four 256x64 macros with one arbiter each,
-and ``tile_regs`` decodes register accesses from the ring and the core. SRAMs
-are instantiated through the wrappers ``sram_256x64`` and ``sram_256x32``, and
-synchronizers through ``sync_2ff``.
+SRAMs are instantiated through the wrappers ``sram_256x64`` and
+``sram_256x32``, and synchronizers through ``sync_2ff``.
+
+The plan sized the units at 21,500 cells in all, and about 24,000 with the
+cells that repair adds (section 6.6). The design is much larger, with
+``LANES`` at 4, the bottom of its range. The table gives the plan's estimate
+beside the counts of run 13 (synthesized and placed) and run 33 (routed). A
+placed or routed count holds every cell whose instance lies in the unit,
+with the repair and hold buffers and the clock-gate clones that the flow put
+there. Section 6.6 counts the cells of the whole tile by kind.
+
+====================  ==============  ===========  =========  =========
+Unit                  Plan            Synthesized  Placed     Routed
+====================  ==============  ===========  =========  =========
+Core                  6,000           5,783        5,321      5,338
+MAC, 4 lanes          7,000           6,935        6,399      6,408
+Buffer manager        2,200           11,679       11,507     11,540
+Router                5,000           6,016        5,563      5,584
+Ring node             1,300           778          727        775
+Tile registers        in ring node    948          817        841
+Banks                 not counted     3,992        3,972      3,982
+Outside the units     2,500           11           740        3,039
+Total                 24,000          36,142       35,046     37,507
+====================  ==============  ===========  =========  =========
+
+The buffer manager accounts for most of the difference, at 11,679 cells
+against 2,200. The plan counted its pointer state only. The RTL keeps base,
+size, last word, read and write positions and a count for each of the eight
+buffers in flops, and gives each buffer its own update of the count and the
+positions for configuration, push, pop and every bank access. The positions
+are selected three ways, for the bank access, the update stage and the
+register read. The manager's own module has 7,269 cells, 682 of them flops. Each
+of the two receive engines has 1,812 cells, with a six-entry FIFO of 34-bit
+flits and a 64-bit packing register (321 flops). The receive engines keep
+load-enable multiplexers instead of clock gates, because their gated enables
+missed setup on the bank access loop (run 13). The send engine has 786
+cells.
+
+The banks were left out of the plan's count. Each macro's arbiter selects the
+address and the 64-bit write data of four requesters (MAC, buffer manager,
+core and ring) and merges bytes for the read-modify-write, so the unit is
+mostly multiplexing, with 158 flops among its 3,992 cells. The router exceeds
+its plan by about 1,000 cells, and its four input blocks, each with a
+six-entry FIFO and a route lookup, take 3,692 of its 6,016. The ring node and
+the tile registers have 1,726 cells together, against 1,300 planned for both.
+The MAC meets its plan with four lanes where the plan assumed eight, and its
+operand buffer for fewer lanes (section 3.4) takes 1,961 of its cells.
+
+Placement removes the buffers that synthesis put in and repairs with buffers
+of its own, so the placed units are smaller than their netlists. Outside the
+units, the tile's top module has 11 cells, and the flow adds the port
+buffers, the scan enable tree and most of the clock tree and hold buffers
+there.
 
 3.2 Router pipeline
 -------------------
@@ -456,22 +506,28 @@ in the Diopside-TILE interface, section 10.4.
 
 The tile outline is derived from the area of its cells and macros at 54%
 utilization, counting cells and macros over the core area, with the long axis
-east-west at about 1.4:1. The trial starting point is 131 x 94 um.
+east-west at about 1.4:1. The plan derived a starting point of 131 x 94 um from
+24,000 cells at 0.14 um2 each. The floorplan step instead sizes the core from
+the synthesized netlist after the scan flops are swapped in, with 1% added for
+the taps, the scan enable tree and placement repair. The table gives both
+derivations, the measured one from the floorplan of run 13.
 
-=====================================  ==========  ==========================================
-Item                                   Area um2    Basis
-=====================================  ==========  ==========================================
-Standard cells, as placed              3,360       24,000 cells at 0.14 um2 after scan and repair
-Four 256x64 macros                     2,809       16.72 x 42.0 um each
-One 256x32 macro                       351         8.36 x 42.0 um
-Total                                  6,520
-Core at 54%                            12,070      130 x 93 um at 1.4:1
-=====================================  ==========  ==========================================
+=====================  ==============  ==================  ===========================================
+Item                   Plan, um2       Run 13, um2         Basis of the measured figure
+=====================  ==============  ==================  ===========================================
+Standard cells         3,360           4,695.9             36,142 synthesized cells with scan flops
+Four 256x64 macros     2,809           2,809.0             16.72 x 42.0 um each
+One 256x32 macro       351             351.1               8.36 x 42.0 um
+Total                  6,520           7,856.0
+Core                   12,070          14,555.2            7,856.0 x 1.01 / 0.54 = 14,694, sides rounded
+Die                    131 x 94 um     145.16 x 104.16 um  1.08 um margin, 1.39:1
+=====================  ==============  ==================  ===========================================
 
-A die of 131 x 94 um leaves a core of 128.8 x 91.8 um inside a 1.08 um
-margin, on which the same area is at 55%. Because the average cell area is a
-plan figure, the outline is recomputed from trial synthesis before the
-floorplan is frozen.
+The cells average 0.13 um2, a little under the plan's figure, so the outline
+grew with the cell count, and the core is 21% larger than planned. Placement
+in run 13 holds 35,046 cells of 4,649.4 um2, and the routed tile of run 33
+holds 37,507 cells of 4,985.7 um2. Counting the tap cells, the utilization is
+54.2% placed and 56.5% routed.
 
 5.2 Tile regions
 ----------------
@@ -632,12 +688,76 @@ to 100 ps. Both are measured by scripts of the project.
 6.6 Cell budget
 ---------------
 
-The tile's 24,000 cells count as placed. About 1,700 hold buffers on the SRAM
-inputs (338 inputs at about five each) and about 900 for scan hold repair come
-on top of the logic. About 2,500 of the 24,000 are therefore kept for repair,
-and synthesis aims at about 21,500, the sum of the units in section 3.1. The
-hold buffer count rests on the typical-only SRAM model and is an estimate. The
-cluster top is planned at 12,000 cells.
+The specification gives about 24,000 cells for a tile and about 12,000 for the
+cluster top, and the plan took both as its budgets before any synthesis. The
+tile's 24,000 count as placed. The plan kept about 2,500 of them for repair,
+namely about 1,700 hold buffers on the SRAM inputs (338 inputs at about five
+each) and about 900 for scan hold repair, and gave the other 21,500 to the
+units of section 3.1. That hold buffer count rested on the typical-only SRAM
+model and was an estimate. The design does not meet the budget with ``LANES``
+at 4. The tile is 46% over it as placed (run 13) and 56% over as routed (run
+33), and the causes by unit are given in section 3.1.
+
+The table counts the tile's cells by kind, synthesized and placed in run 13
+and routed in run 33. A cell belongs to the netlist when its instance appears
+in the synthesized netlist, and a cell that the flow added is known by the
+name that the adding step gives it. Taps, fill and the five macros are left
+out. The tables of this section and of section 3.1 are produced by
+``scripts/cell_counts.tcl`` from the synthesized netlist and the placed and
+routed databases.
+
+=========================================  ======  ===========  =========  =========
+Kind                                       Plan    Synthesized  Placed     Routed
+=========================================  ======  ===========  =========  =========
+Cells of the synthesized netlist           21,500  36,142       32,250     32,250
+Repair buffers                                     0            2,135      2,210
+Clock tree                                         0            0          1,342
+Hold buffers                               2,500   0            0          1,041
+Scan enable tree and scan port buffers             0            329        332
+Port buffers                                       0            238        238
+Tie cells                                          0            94         94
+Total                                      24,000  36,142       35,046     37,507
+=========================================  ======  ===========  =========  =========
+
+Placement replaces the 3,870 buffers of synthesis with 2,135 of its own, and
+repair after the tree and the global route brings them to 2,210. The clock
+tree has 849 buffers, 424 dummy loads that the tree builder adds for balance,
+16 delay buffers and 53 clones of clock gates (run 13). The scan cells are the
+scan enable tree of 319 buffers and 13 buffers at the scan ports. The hold
+buffers went elsewhere than planned. Of the 1,041, 678 lie on scan shift paths
+only, against about 900 planned, where a flop drives the next flop's scan
+input directly and the clock skew between the two must be covered by delay.
+Only 20 sit on SRAM inputs, against about 1,700 planned, and 343 lie on
+functional paths.
+
+The cluster top was planned at about 12,000 cells. The table counts its own
+cells by kind, without the tiles, taps and fill, in the synthesized netlist of
+run 28, which runs 29 and 34 carry, and in the routed database of run 34. Run
+34 changed cell types only, so the routed top of run 29 has the same count.
+
+=========================================  ======  ===========  =========
+Kind                                       Plan    Synthesized  Routed
+=========================================  ======  ===========  =========
+Cells of the synthesized netlist           12,000  9,882        9,164
+Hold buffers                                       0            4,248
+Repair buffers                                     0            1,198
+Clock tree                                         0            903
+Tie cells                                          0            313
+Port buffers                                       0            278
+Scan enable tree                                   0            109
+Total                                      12,000  9,882        16,213
+=========================================  ======  ===========  =========
+
+The top's logic came in under the plan, and the cells that the flow added put
+it 35% over. Of the 4,248 hold buffers, 3,110 lie on scan shift paths only, 21
+end at tile inputs and 1,117 lie on functional paths, and 48 of them pad the
+tiles' scan inputs to 40 ps of hold (run 29). Among the repair buffers, 811
+break long wires and 364 come from placement. The clock tree has the tree
+builder's 505 buffers and 279 dummy loads, 48 trunk and tile-pin buffers of
+the project's own tree, 57 buffers beside registers far from their leaf buffer
+(run 29) and 14 delay buffers. Of the tie cells, 288 hold the open north links
+of row 0 and south links of row 1 inactive. The ECO's budget of cells is
+counted on the routed count (section 8).
 
 7 Scan and clock gating
 =======================
@@ -680,11 +800,14 @@ East egress output delay           470 ps (40%)              588 ps (50%)
 =================================  ========================  ==========================
 
 The ECO is a script on the routed cluster database. The tiles and the clock
-tree stay frozen, and at most 2% of the top's own cells (about 240 of 12,000)
-may be added or moved. The ECO changes no function and needs no RTL patch.
-Its result is proved equivalent to the base netlist and signed off under the
-configuration ``cluster_eco``, with the same limits, a frozen table and the
-ECO port budgets.
+tree stay frozen, and at most 2% of the top's own cells may be added or moved.
+The plan counted that share on its 12,000 cells as about 240. Counted on the
+16,213 cells of the routed top of run 34 (section 6.6), it is 324 cells.
+Closing the base's hold and slew misses needs new cells in the top, so the
+share is counted again on the database that the ECO starts from. The ECO
+changes no function and needs no RTL patch. Its result is proved equivalent to
+the base netlist and signed off under the configuration ``cluster_eco``, with
+the same limits, a frozen table and the ECO port budgets.
 
 The base keeps the ingress input registers and the egress output registers at
 the pins. Each pin path is then one register and a wire, and the 118 ps that
