@@ -237,18 +237,18 @@ Outside the units     2,500           11           740        3,039
 Total                 24,000          36,142       35,046     37,507
 ====================  ==============  ===========  =========  =========
 
-The buffer manager accounts for most of the difference, at 11,679 cells
-against 2,200. The plan counted its pointer state only. The RTL keeps base,
-size, last word, read and write positions and a count for each of the eight
-buffers in flops, and gives each buffer its own update of the count and the
-positions for configuration, push, pop and every bank access. The positions
-are selected three ways, for the bank access, the update stage and the
-register read. The manager's own module has 7,269 cells, 682 of them flops. Each
-of the two receive engines has 1,812 cells, with a six-entry FIFO of 34-bit
-flits and a 64-bit packing register (321 flops). The receive engines keep
-load-enable multiplexers instead of clock gates, because their gated enables
-missed setup on the bank access loop (run 13). The send engine has 786
-cells.
+The counts below are those of the synthesized netlist of run 13. The buffer
+manager accounts for most of the difference, at 11,679 cells against 2,200.
+The plan counted its pointer state only. The RTL keeps base, size, last word,
+read and write positions and a count for each of the eight buffers in flops,
+and gives each buffer its own update of the count and the positions for
+configuration, push, pop and every bank access. The positions are selected
+three ways, for the bank access, the update stage and the register read. The
+manager's own module has 7,269 cells, 682 of them flops. Each of the two
+receive engines has 1,812 cells, with a six-entry FIFO of 34-bit flits and a
+64-bit packing register (321 flops). The receive engines keep load-enable
+multiplexers instead of clock gates, because their gated enables missed setup
+on the bank access loop (run 13). The send engine has 786 cells.
 
 The banks were left out of the plan's count. Each macro's arbiter selects the
 address and the 64-bit write data of four requesters (MAC, buffer manager,
@@ -263,8 +263,8 @@ operand buffer for fewer lanes (section 3.4) takes 1,961 of its cells.
 Placement removes the buffers that synthesis put in and repairs with buffers
 of its own, so the placed units are smaller than their netlists. Outside the
 units, the tile's top module has 11 cells, and the flow adds the port
-buffers, the scan enable tree and most of the clock tree and hold buffers
-there.
+buffers, the scan enable tree, some repair buffers and most of the clock tree
+and hold buffers there.
 
 3.2 Router pipeline
 -------------------
@@ -719,16 +719,17 @@ Tie cells                                          0            94         94
 Total                                      24,000  36,142       35,046     37,507
 =========================================  ======  ===========  =========  =========
 
-Placement replaces the 3,870 buffers of synthesis with 2,135 of its own, and
-repair after the tree and the global route brings them to 2,210. The clock
-tree has 849 buffers, 424 dummy loads that the tree builder adds for balance,
-16 delay buffers and 53 clones of clock gates (run 13). The scan cells are the
-scan enable tree of 319 buffers and 13 buffers at the scan ports. The hold
-buffers went elsewhere than planned. Of the 1,041, 678 lie on scan shift paths
-only, against about 900 planned, where a flop drives the next flop's scan
-input directly and the clock skew between the two must be covered by delay.
-Only 20 sit on SRAM inputs, against about 1,700 planned, and 343 lie on
-functional paths.
+Placement in run 13 replaces the 3,870 buffers of synthesis with 2,135 of its
+own, and repair after the tree and the global route brings them to 2,210 in
+the routed tile of run 33. There, the clock tree has 849 buffers, 424 dummy
+loads that the tree builder adds for balance, 16 delay buffers and the 53
+clones of clock gates that run 13 introduced. The scan cells are the scan
+enable tree of 319 buffers and 13 buffers at the scan ports. The hold buffers
+went elsewhere than planned. Of the 1,041, 678 lie on scan shift paths only,
+against about 900 planned, where a flop drives the next flop's scan input
+directly and the clock skew between the two must be covered by delay. Only 20
+sit on SRAM inputs, against about 1,700 planned, and 343 lie on functional
+paths.
 
 The cluster top was planned at about 12,000 cells. The table counts its own
 cells by kind, without the tiles, taps and fill, in the synthesized netlist of
@@ -749,15 +750,15 @@ Total                                      12,000  9,882        16,213
 =========================================  ======  ===========  =========
 
 The top's logic came in under the plan, and the cells that the flow added put
-it 35% over. Of the 4,248 hold buffers, 3,110 lie on scan shift paths only, 21
-end at tile inputs and 1,117 lie on functional paths, and 48 of them pad the
-tiles' scan inputs to 40 ps of hold (run 29). Among the repair buffers, 811
-break long wires and 364 come from placement. The clock tree has the tree
-builder's 505 buffers and 279 dummy loads, 48 trunk and tile-pin buffers of
-the project's own tree, 57 buffers beside registers far from their leaf buffer
-(run 29) and 14 delay buffers. Of the tie cells, 288 hold the open north links
-of row 0 and south links of row 1 inactive. The ECO's budget of cells is
-counted on the routed count (section 8).
+it 35% over. Of the 4,248 hold buffers of run 34, 3,110 lie on scan shift
+paths only, 21 end at tile inputs and 1,117 lie on functional paths, and 48 of
+them pad the tiles' scan inputs to 40 ps of hold (run 29). Among the repair
+buffers, 811 break long wires and 364 come from placement. The clock tree has
+the tree builder's 505 buffers and 279 dummy loads, 48 trunk and tile-pin
+buffers of the project's own tree, 57 buffers beside registers far from their
+leaf buffer (run 29) and 14 delay buffers. Of the tie cells, 288 hold the open
+north links of row 0 and south links of row 1 inactive. The ECO's budget of
+cells is counted on the routed count (section 8).
 
 7 Scan and clock gating
 =======================
