@@ -227,3 +227,32 @@ check-reset-x-bad:
 	! tclsh scripts/reset_xcheck.tcl -bench scripts/reset_xcheck_tile.sv -work build/cluster/reset_x_bad \
 	  tests/cases/reset_xcheck_tile_bad.sv > build/cluster/reset_x_bad.log
 	grep -q '^reset_xcheck: e_out_valid unknown at cycle 0$$' build/cluster/reset_x_bad.log
+
+# ============================================================================
+# Cell census
+# ============================================================================
+
+.PHONY: cell-census cell-census-bad
+
+# The database is named on the command line (make cell-census CENSUS_DB=...) and is read as it
+# is: it is no prerequisite, so that make never rebuilds a routed stage for a census.
+CENSUS_DB      ?= build/cluster/6_final.odb
+CENSUS_NETLIST ?= build/cluster/1_synth.v
+CENSUS_LOG      = build/census/$(subst /,_,$(basename $(CENSUS_DB))).log
+
+cell-census:
+	@mkdir -p build/census
+	CENSUS_DB=$(CENSUS_DB) CENSUS_NETLIST=$(CENSUS_NETLIST) \
+	  $(CLUSTER_OPENROAD) -log $(CENSUS_LOG) scripts/cell_census.tcl
+
+# The census must fail on a missing database and on a cell of no known kind.
+cell-census-bad:
+	@mkdir -p build/census
+	rm -f build/census/missing.odb
+	! CENSUS_DB=build/census/missing.odb $(CLUSTER_OPENROAD) scripts/cell_census.tcl > build/census/missing.log 2>&1
+	grep -q 'ORD-0007' build/census/missing.log
+	CENSUS_DB=$(CENSUS_DB) CENSUS_OUTPUT=build/census/unknown_cell.odb $(CLUSTER_OPENROAD) tests/cases/census_unknown_cell.tcl
+	! CENSUS_DB=build/census/unknown_cell.odb $(CLUSTER_OPENROAD) -log build/census/unknown_cell.log scripts/cell_census.tcl
+	grep -q '^other     spare_nand_0 (NAND2x2_ASAP7_75t_R)$$' build/census/unknown_cell.log
+	grep -q '^cell_census: FAIL 1 cells of no known kind$$' build/census/unknown_cell.log
+	rm -f build/census/unknown_cell.odb
