@@ -68,16 +68,16 @@ signoff: tile cluster-gds
 # ----------------------------------------------------------------------------
 # Layout pictures, committed under doc/images
 # ----------------------------------------------------------------------------
-KIT_LEF   := $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-               $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-               $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef
+# $(1) database, $(2) shapes file, $(3) picture, $(4) width in pixels
+layout_picture = PICTURE_DB=$(1) PICTURE_SHAPES=$(2) openroad -no_init -no_splash -exit scripts/layout_shapes.tcl && \
+                 klayout -zz -r scripts/layout_picture.py -rd shapes=$(2) -rd png=$(3) -rd width=$(4)
 
-doc/images/%.png: $(call src,build/%.odb scripts/layout_picture.py scripts/write_def.tcl)
+PICTURE_WIDTH_tile    := 420
+PICTURE_WIDTH_cluster := 640
+
+doc/images/%.png: $(call src,build/%.odb scripts/layout_shapes.tcl scripts/layout_picture.py)
 	@mkdir -p $(@D) build/pictures
-	PICTURE_DB=$< PICTURE_DEF=build/pictures/$(subst /,_,$*).def openroad -no_init -no_splash -exit scripts/write_def.tcl
-	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/$(subst /,_,$*).def -rd width=700 \
-	  -rd lefs="$(PICTURE_LEFS) $(wildcard build/tile/tile.lef)" -rd png=$@
+	$(call layout_picture,$<,build/pictures/$(subst /,_,$*).shapes,$@,$(PICTURE_WIDTH_$(firstword $(subst /, ,$*))))
 
 clean:
 	rm -rf build/*

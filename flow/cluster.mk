@@ -149,8 +149,8 @@ build/cluster/6_final.gds: $(call src,build/cluster/6_final.def build/cluster/kl
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=build/cluster/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/cluster/6_final_gds.log 2>&1 || (cat build/cluster/6_final_gds.log; exit 1)
 
-build/cluster/cluster.png: $(call src,build/cluster/6_final.def build/cluster/klayout.lyt flow/scripts/cluster_picture.py)
-	$(PYTHON_EXE) flow/scripts/cluster_picture.py build/cluster/klayout.lyt $< $@
+build/cluster/cluster.png: $(call src,build/cluster/6_final.odb scripts/layout_shapes.tcl scripts/layout_picture.py)
+	$(call layout_picture,$<,build/cluster/cluster.shapes,$@,640)
 
 # ============================================================================
 # Checks

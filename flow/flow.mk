@@ -139,9 +139,8 @@ build/tile/6_final.gds: $(call src,build/tile/6_final.def build/tile/klayout.lyt
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=build/tile/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/tile/6_gds.log 2>&1 || (tail build/tile/6_gds.log; exit 1)
 
-build/tile/tile.png: $(call src,build/tile/6_final.gds flow/scripts/layout_image.py)
-	klayout -zz -rd gds=$< -rd layers=$(KIT)/KLayout/asap7.lyp -rd image=$@ -rd width=800 \
-	  -r flow/scripts/layout_image.py
+build/tile/tile.png: $(call src,build/tile/6_final.odb scripts/layout_shapes.tcl scripts/layout_picture.py)
+	$(call layout_picture,$<,build/tile/tile.shapes,$@,420)
 
 # ============================================================================
 # Tile views
