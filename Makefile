@@ -69,7 +69,7 @@ signoff: tile cluster-gds
 # Layout pictures, committed under doc/images
 # ----------------------------------------------------------------------------
 # $(1) database, $(2) shapes file, $(3) picture, $(4) width in pixels
-layout_picture = PICTURE_DB=$(1) PICTURE_SHAPES=$(2) openroad -no_init -no_splash -exit scripts/layout_shapes.tcl && \
+layout_picture = PICTURE_DB=$(1) PICTURE_SHAPES=$(2) openroad -no_init -no_splash -exit -threads 1 scripts/layout_shapes.tcl && \
                  klayout -zz -r scripts/layout_picture.py -rd shapes=$(2) -rd png=$(3) -rd width=$(4)
 
 PICTURE_WIDTH_tile    := 420

@@ -239,20 +239,21 @@ check-reset-x-bad:
 CENSUS_DB      ?= build/cluster/6_final.odb
 CENSUS_NETLIST ?= build/cluster/1_synth.v
 CENSUS_LOG      = build/census/$(subst /,_,$(basename $(CENSUS_DB))).log
+CENSUS_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 
 cell-census:
 	@mkdir -p build/census
 	CENSUS_DB=$(CENSUS_DB) CENSUS_NETLIST=$(CENSUS_NETLIST) \
-	  $(CLUSTER_OPENROAD) -log $(CENSUS_LOG) scripts/cell_census.tcl
+	  $(CENSUS_OPENROAD) -log $(CENSUS_LOG) scripts/cell_census.tcl
 
 # The census must fail on a missing database and on a cell of no known kind.
 cell-census-bad:
 	@mkdir -p build/census
 	rm -f build/census/missing.odb
-	! CENSUS_DB=build/census/missing.odb $(CLUSTER_OPENROAD) scripts/cell_census.tcl > build/census/missing.log 2>&1
+	! CENSUS_DB=build/census/missing.odb $(CENSUS_OPENROAD) scripts/cell_census.tcl > build/census/missing.log 2>&1
 	grep -q 'ORD-0007' build/census/missing.log
-	CENSUS_DB=$(CENSUS_DB) CENSUS_OUTPUT=build/census/unknown_cell.odb $(CLUSTER_OPENROAD) tests/cases/census_unknown_cell.tcl
-	! CENSUS_DB=build/census/unknown_cell.odb $(CLUSTER_OPENROAD) -log build/census/unknown_cell.log scripts/cell_census.tcl
+	CENSUS_DB=$(CENSUS_DB) CENSUS_OUTPUT=build/census/unknown_cell.odb $(CENSUS_OPENROAD) tests/cases/census_unknown_cell.tcl
+	! CENSUS_DB=build/census/unknown_cell.odb $(CENSUS_OPENROAD) -log build/census/unknown_cell.log scripts/cell_census.tcl
 	grep -q '^other     spare_nand_0 (NAND2x2_ASAP7_75t_R)$$' build/census/unknown_cell.log
 	grep -q '^cell_census: FAIL 1 cells of no known kind$$' build/census/unknown_cell.log
 	rm -f build/census/unknown_cell.odb
