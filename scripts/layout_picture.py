@@ -23,7 +23,7 @@ tile_units = [
     ("u_bufmgr", "buffer manager", "#009e73"),
     ("u_router", "router", "#e69f00"),
     ("u_ring_node", "ring node", "#cc79a7"),
-    ("u_bank", "bank arbiters", "#56b4e9"),
+    ("u_bank", "bank logic", "#56b4e9"),
     ("u_regs", "register block", "#8c6d1f"),
 ]
 cluster_units = [
