@@ -181,22 +181,45 @@ foreach kind [dict keys $idle] {
 # ============================================================================
 
 # Module names of a hierarchical Yosys netlist carry the instance path (mod$cluster.u_a.u_b), so
-# each cell's flat name is rebuilt and looked up in the database.
+# each cell's flat name is rebuilt and looked up in the database. A generate scope keeps its dot
+# in the flat name (u_mac/g_buffered.u_buffer), so each dot of the path is tried both ways.
+proc path_prefixes {path} {
+  set prefixes [list ""]
+  foreach part [split $path .] {
+    set next {}
+    foreach prefix $prefixes {
+      if {$prefix eq ""} {
+        lappend next $part
+      } else {
+        lappend next "$prefix/$part" "$prefix.$part"
+      }
+    }
+    set prefixes $next
+  }
+  lmap prefix $prefixes { string cat $prefix / }
+}
+
 if {[info exists ::env(CENSUS_NETLIST)] && $::env(CENSUS_NETLIST) ne ""} {
   set netlist [open $::env(CENSUS_NETLIST)]
   set synthesized 0
   set missing [dict create]
-  set prefix ""
+  set prefixes [list ""]
   while {[gets $netlist line] >= 0} {
     if {[regexp {^module\s+\\?([^\s(]+)} $line -> module]} {
-      set prefix ""
-      if {[regexp {\$[^.]+\.(\S+)$} $module -> path]} { set prefix "[string map {. /} $path]/" }
+      set prefixes [list ""]
+      if {[regexp {\$[^.]+\.(\S+)$} $module -> path]} { set prefixes [path_prefixes $path] }
       continue
     }
     if {![regexp {^\s+(\w+_ASAP7_75t_\w+)\s+\\?(\S+)\s*\(} $line -> master name]} continue
     incr synthesized
-    set flat $prefix[string map {[ \\[ ] \\]} $name]
-    if {[$block findInst $flat] eq "NULL"} { dict incr missing [regsub {x[0-9p]+f?_ASAP7.*} $master ""] }
+    set found 0
+    foreach prefix $prefixes {
+      if {[$block findInst $prefix[string map {[ \\[ ] \\]} $name]] ne "NULL"} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} { dict incr missing [regsub {x[0-9p]+f?_ASAP7.*} $master ""] }
   }
   close $netlist
   if {$synthesized == 0} {
