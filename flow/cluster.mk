@@ -149,8 +149,8 @@ build/cluster/6_final.gds: $(call src,build/cluster/6_final.def build/cluster/kl
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=build/cluster/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/cluster/6_final_gds.log 2>&1 || (cat build/cluster/6_final_gds.log; exit 1)
 
-build/cluster/cluster.png: $(call src,build/cluster/6_final.def build/cluster/klayout.lyt flow/scripts/cluster_picture.py)
-	$(PYTHON_EXE) flow/scripts/cluster_picture.py build/cluster/klayout.lyt $< $@
+build/cluster/cluster.png: $(call src,build/cluster/6_final.odb scripts/layout_shapes.tcl scripts/layout_picture.py)
+	$(call layout_picture,$<,build/cluster/cluster.shapes,$@,640)
 
 # ============================================================================
 # Checks
@@ -227,3 +227,33 @@ check-reset-x-bad:
 	! tclsh scripts/reset_xcheck.tcl -bench scripts/reset_xcheck_tile.sv -work build/cluster/reset_x_bad \
 	  tests/cases/reset_xcheck_tile_bad.sv > build/cluster/reset_x_bad.log
 	grep -q '^reset_xcheck: e_out_valid unknown at cycle 0$$' build/cluster/reset_x_bad.log
+
+# ============================================================================
+# Cell census
+# ============================================================================
+
+.PHONY: cell-census cell-census-bad
+
+# The database is named on the command line (make cell-census CENSUS_DB=...) and is read as it
+# is: it is no prerequisite, so that make never rebuilds a routed stage for a census.
+CENSUS_DB      ?= build/cluster/6_final.odb
+CENSUS_NETLIST ?= build/cluster/1_synth.v
+CENSUS_LOG      = build/census/$(subst /,_,$(basename $(CENSUS_DB))).log
+CENSUS_OPENROAD = openroad -no_init -no_splash -exit -threads 1
+
+cell-census:
+	@mkdir -p build/census
+	CENSUS_DB=$(CENSUS_DB) CENSUS_NETLIST=$(CENSUS_NETLIST) \
+	  $(CENSUS_OPENROAD) -log $(CENSUS_LOG) scripts/cell_census.tcl
+
+# The census must fail on a missing database and on a cell of no known kind.
+cell-census-bad:
+	@mkdir -p build/census
+	rm -f build/census/missing.odb
+	! CENSUS_DB=build/census/missing.odb $(CENSUS_OPENROAD) scripts/cell_census.tcl > build/census/missing.log 2>&1
+	grep -q 'ORD-0007' build/census/missing.log
+	CENSUS_DB=$(CENSUS_DB) CENSUS_OUTPUT=build/census/unknown_cell.odb $(CENSUS_OPENROAD) tests/cases/census_unknown_cell.tcl
+	! CENSUS_DB=build/census/unknown_cell.odb $(CENSUS_OPENROAD) -log build/census/unknown_cell.log scripts/cell_census.tcl
+	grep -q '^other     spare_nand_0 (NAND2x2_ASAP7_75t_R)$$' build/census/unknown_cell.log
+	grep -q '^cell_census: FAIL 1 cells of no known kind$$' build/census/unknown_cell.log
+	rm -f build/census/unknown_cell.odb
