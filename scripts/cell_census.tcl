@@ -66,7 +66,7 @@ proc cell_kind {name master type inst} {
   if {[regexp {^scan_(in|out)_buffer_\d+$} $leaf]} { return scan }
   if {[regexp {^(clkbuf|delaybuf)_} $leaf]} { return clock }
   if {[regexp {^\w+_trunk_\d} $leaf] || [regexp {^\w+_root$} $leaf]} { return clock }
-  if {[regexp {^clock_near_\d+$} $leaf] || [regexp {^\w+_local_\d+$} $leaf]} { return clock }
+  if {[regexp {^clock_(near|feed)_\d+$} $leaf] || [regexp {^\w+_local_\d+$} $leaf]} { return clock }
   if {[regexp {^\w+_delay_?\d+$} $leaf]} { return clock }
   if {[regexp {^(boundary_)?hold_?\d+$} $leaf]} { return hold }
   if {[regexp {^(wire|place|load_slew|max_length|rebuffer|split)\d+$} $leaf]} { return repair }

@@ -253,8 +253,6 @@ foreach clock [expr {"clock" in $steps ? {clk ring_clk} : {}}] {
   tile_extremes $clock
   set children [dict create]
   set sinks    [dict create]
-  array unset below
-  array unset cell_of
   walk [get_nets $clock] root $clock
   set all [gather root]
   note [format "%-9s tree of %d cells, %d sink pins (%d tiles)" $clock [array size cell_of] [llength $all] \
@@ -294,6 +292,118 @@ foreach clock [expr {"clock" in $steps ? {clk ring_clk} : {}}] {
   lassign [span $all] low high
   note [format "%-9s after balance: sinks %7.1f .. %7.1f ps, skew %6.1f ps (target %.0f)" $clock $low $high \
     [expr {$high - $low}] $target]
+  foreach node [array names cell_of] {
+    if {![info exists clock_floor($node)]} { set clock_floor($node) [expr {$low + $guard}] }
+  }
+}
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# At the fast corner, a register that misses hold is clocked late against the register that
+# launches its data. The top tree cells above the capturing register that do not also clock the
+# launching one are made one flavour faster, leaf first. A swap is kept when the endpoint's
+# slack rises, no sink below the cell comes before the clock's earliest, and the least hold
+# slack of the paths launched by the registers below the cell stays at or above the lesser of
+# the margin and what it was. The slow corner's setup is judged again by a later run.
+proc tree_path {pin} {
+  set cells {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} break
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      if {![in_tile [full_name $candidate]]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set inst [$driver instance]
+    set name [full_name $inst]
+    if {![dict exists $::tree_cells $name]} break
+    lappend cells $name
+    set pin ""
+    foreach input [get_pins -of_objects $inst -filter "direction==input"] {
+      if {[get_property $input is_clock]} { set pin $input; break }
+    }
+    if {$pin eq ""} {
+      set inputs [get_pins -of_objects $inst -filter "direction==input"]
+      if {[llength $inputs] != 1} break
+      set pin [lindex $inputs 0]
+    }
+  }
+  return $cells
+}
+
+proc register_clock_pin {pin} {
+  foreach candidate [get_pins -of_objects [$pin instance] -filter "direction==input"] {
+    if {[get_property $candidate is_clock]} { return $candidate }
+  }
+  return ""
+}
+
+proc launched_hold {node} {
+  set pins {}
+  foreach pin $::below($node) {
+    if {![in_tile [full_name $pin]]} { lappend pins $pin }
+  }
+  if {![llength $pins]} { return 1e9 }
+  set worst 1e9
+  foreach path [find_timing_paths -from $pins -path_delay min -group_path_count 20 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set swaps_hold 0
+if {"hold" in $steps} {
+  if {"clock" ni $steps} { flat_fail "the hold step needs the clock step's trees" }
+  set hold_margin [expr {[info exists ::env(VT_HOLD_MARGIN)] && $::env(VT_HOLD_MARGIN) ne "" ? $::env(VT_HOLD_MARGIN) : 0.0}]
+  set tried [dict create]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin]
+    set worst 1e9
+    foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
+    note [format "hold pass %d: %d endpoints under %.0f ps, worst %.1f ps" $pass [llength $paths] $hold_margin \
+      [expr {[llength $paths] ? $worst : 0.0}]]
+    if {![llength $paths]} break
+    set made 0
+    foreach path $paths {
+      set endpoint [get_property $path endpoint]
+      if {[in_tile [full_name $endpoint]]} continue
+      if {[catch {register_clock_pin $endpoint} capture_clock]} continue
+      set launch_clock  [get_property $path startpoint]
+      if {$capture_clock eq "" || [get_property $launch_clock direction] ne "input"} continue
+      set shared [tree_path $launch_clock]
+      foreach node [tree_path $capture_clock] {
+        if {$node in $shared || [dict exists $tried $node]} continue
+        dict set tried $node 1
+        if {![info exists below($node)]} continue
+        set has_tile 0
+        foreach pin $below($node) { if {[in_tile [full_name $pin]]} { set has_tile 1; break } }
+        if {$has_tile} continue
+        set inst $cell_of($node)
+        set ref  [get_property $inst ref_name]
+        set next [faster $ref]
+        if {$next eq ""} continue
+        set before_slack [get_property $endpoint slack_min]
+        set before_launch [launched_hold $node]
+        swap $inst $next
+        lassign [span $below($node)] new_low -
+        set after_slack [get_property $endpoint slack_min]
+        set after_launch [launched_hold $node]
+        if {$after_slack > $before_slack + 0.5 && $new_low >= $clock_floor($node) &&
+            $after_launch >= min($hold_margin, $before_launch)} {
+          incr made
+        } else {
+          replace_cell $inst [lindex [get_lib_cells */$ref] 0]
+        }
+        if {[get_property $endpoint slack_min] >= $hold_margin} break
+      }
+    }
+    note [format "hold pass %d: %d swaps" $pass $made]
+    incr swaps_hold $made
+    if {$made == 0} break
+  }
 }
 
 # ============================================================================
@@ -352,5 +462,5 @@ foreach name [lsort [dict keys $original]] {
   incr count
 }
 close $file
-note "swaps: $count cells ($swaps_slew slew, $swaps_clock clock and $swaps_data data swaps made, some on the same cells)"
+note "swaps: $count cells ($swaps_slew slew, $swaps_clock clock, $swaps_hold hold and $swaps_data data swaps made, some on the same cells)"
 close $report
