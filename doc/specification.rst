@@ -665,9 +665,14 @@ East egress       470 (40%)    671               588 (50%)   553
 Ring host ports   5 ns         4,965             5 ns        4,965
 ================  ===========  ================  ==========  =========
 
-Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The clock
-insertion delay at the port registers counts against the output budgets and
-helps the input budgets.
+Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The budgets
+count from the mean clock arrival at the top's registers, so the insertion
+delay itself cancels. Only the offset of each port register or clock gate from
+that mean counts: a capturing element clocked before the mean loses the
+difference from an input budget, and a launching element clocked after it
+loses the difference from an output budget. The port skew limit does not
+cover clock gates, so a gate on a port path (the egress output gate enabled by
+``m_axis_tready``) is budgeted with its own arrival.
 
 6.4 IR drop
 -----------
@@ -810,13 +815,23 @@ changes no function and needs no RTL patch. Its result is proved equivalent to
 the base netlist and signed off under the configuration ``cluster_eco``, with
 the same limits, a frozen table and the ECO port budgets.
 
-The base keeps the ingress input registers and the egress output registers at
-the pins. Each pin path is then one register and a wire, and the 118 ps that
-the ECO takes on each side come out of that path alone. Buffering and moving
-a few cells can recover them without touching the FIFOs behind the
-registers. The egress output registers already sit between the middle and the
-north third of the east edge, so the pin move lengthens a wire by some tens of
-um and adds no register stage.
+The pin paths of the routed base (run 34, sign-off parasitics at SS) are not a
+register and a wire alone. Each ``s_axis_*`` input passes its port buffer and
+up to eight hold buffers before the ingress register, and those buffers hold
+FF hold at about 33 ps, so none of them can be taken out. ``m_axis_tready``
+passes two hold buffers, its port buffer and one gate to the enable of the
+clock gate that clocks the 65 egress output registers, whose clock arrives
+about 111 ps before the mean arrival. The 118 ps that the ECO takes from each
+side come out of measured slack. Ingress inputs fall from 191 to 73 ps,
+``m_axis_tready`` from 283 to 165 ps and the egress outputs from 456 to
+338 ps, so no cell on these paths needs to change for the budgets alone.
+
+The egress output registers lie at y 122.6 to 142.3 um, inside the middle
+third of the east edge (77.4 to 154.9 um). The ``m_axis_*`` pins therefore
+start at the lower end of the north third (154.88 um) and keep their order,
+layer and pitch, which makes the longest register-to-pin wire about 66 um
+(17 um in the base). The move adds no register stage. Placement estimates put
+the slew of the longest moved wire below 200 ps at SS, under the 320 ps limit.
 
 9 Verification
 ==============

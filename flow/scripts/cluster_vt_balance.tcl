@@ -361,6 +361,7 @@ if {"hold" in $steps} {
   set tried [dict create]
   for {set pass 1} {$pass <= 4} {incr pass} {
     set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin]
+    set skipped 0
     set worst 1e9
     foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
     note [format "hold pass %d: %d endpoints under %.0f ps, worst %.1f ps" $pass [llength $paths] $hold_margin \
@@ -374,7 +375,12 @@ if {"hold" in $steps} {
       set launch_clock  [get_property $path startpoint]
       if {$capture_clock eq "" || [get_property $launch_clock direction] ne "input"} continue
       set shared [tree_path $launch_clock]
-      foreach node [tree_path $capture_clock] {
+      set capture [tree_path $capture_clock]
+      if {$pass == 1} {
+        note [format "  %s: %.1f ps, capture branch %d cells, %d shared with the launch" [full_name $endpoint] \
+          [get_property $path slack] [llength $capture] [llength [lmap node $capture { expr {$node in $shared ? 1 : [continue]} }]]]
+      }
+      foreach node $capture {
         if {$node in $shared || [dict exists $tried $node]} continue
         dict set tried $node 1
         if {![info exists below($node)]} continue
@@ -391,8 +397,12 @@ if {"hold" in $steps} {
         lassign [span $below($node)] new_low -
         set after_slack [get_property $endpoint slack_min]
         set after_launch [launched_hold $node]
-        if {$after_slack > $before_slack + 0.5 && $new_low >= $clock_floor($node) &&
-            $after_launch >= min($hold_margin, $before_launch)} {
+        set keep [expr {$after_slack > $before_slack + 0.5 && $new_low >= $clock_floor($node) &&
+                        $after_launch >= min($hold_margin, $before_launch)}]
+        note [format "  %-44s %s  endpoint %6.1f -> %6.1f  launched %6.1f -> %6.1f  low %6.1f floor %6.1f  %s" \
+          $node $next $before_slack $after_slack $before_launch $after_launch $new_low $clock_floor($node) \
+          [expr {$keep ? "kept" : "undone"}]]
+        if {$keep} {
           incr made
         } else {
           replace_cell $inst [lindex [get_lib_cells */$ref] 0]
