@@ -14,10 +14,10 @@ export TMPDIR ?= /tmp
 # checkout is new: a stamp is rewritten only when its file's content changes.
 src = $(foreach file,$(1),$(if $(filter build/% /%,$(file)),$(file),build/stamps/$(file).sum))
 
+# CI runs several makes at once, so each writes its own temporary file.
 build/stamps/%.sum: % content
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sum=$@.$$$$; sha256sum $< > $$sum; if cmp -s $$sum $@; then rm $$sum; else mv $$sum $@; fi
 
 content:
 
