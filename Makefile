@@ -5,7 +5,7 @@ SHELL    := /bin/bash
 THREADS  ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-function ci-flow early bench model synth place signoff clean content
+.PHONY: all ci ci-function ci-flow early tile-function cluster-function tile-early cluster-early bench model synth place signoff clean content
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -26,18 +26,69 @@ all: place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-function ci-flow early
+CI_FUNCTION := --only lock,design,bench,coverage,mutants
 
-ci-function:
-	signoff run signoff/tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/tile.ci
-	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/cluster.ci
-
+ci-function: tile-function cluster-function
 ci-flow: tile-place tile-check-place tile-check-floorplan check-place-bad check-floorplan-bad scan-sim-selftest
+early: tile-early cluster-early
+
+tile-function:
+	signoff run signoff/tile.toml -j $(THREADS) $(CI_FUNCTION) --out build/signoff/tile.ci
+
+cluster-function:
+	signoff run signoff/cluster.toml -j $(THREADS) $(CI_FUNCTION) --out build/signoff/cluster.ci
 
 # The tile is judged on its placed database, the cluster on its netlist.
-early: build/tile/3_place.odb build/cluster/1_synth.v
-	signoff run signoff/tile.toml -j $(THREADS) --early build/tile/3_place.odb
-	signoff run signoff/cluster.toml -j $(THREADS) --early build/cluster/1_synth.v
+tile-early: build/tile/3_place.odb
+	signoff run signoff/tile.toml -j $(THREADS) --early $<
+
+cluster-early: build/cluster/1_synth.v
+	signoff run signoff/cluster.toml -j $(THREADS) --early $<
+
+# ----------------------------------------------------------------------------
+# CI parts, two at a time
+# ----------------------------------------------------------------------------
+# The tile's placement and the checks behind it set the pace, so the function runs and the
+# cluster's netlist go beside it. Two parts run at once within the machine's 15 cores: the
+# placement keeps the flow's 8 threads, and every other part gets 7.
+CI_THREADS := 7
+CI_LOGS    := build/ci
+# Parts start in this order as a slot frees, the longest checks of the placed tile first.
+CI_PLACED  := tile-early check-place-bad tile-check-place tile-check-floorplan check-floorplan-bad scan-sim-selftest
+CI_PARTS   := tile-place tile-function cluster-function cluster-synth cluster-early $(CI_PLACED)
+
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $(words $(CI_PARTS)) parts, two at a time, each logged in $(CI_LOGS)"
+	@$(MAKE) --no-print-directory -k -j2 $(CI_PARTS:%=$(CI_LOGS)/%.pass); status=$$?; \
+	passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	  if [ -f $(CI_LOGS)/$$part.pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part did not pass"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+$(CI_PLACED:%=$(CI_LOGS)/%.pass): $(CI_LOGS)/tile-place.pass
+$(CI_LOGS)/cluster-early.pass: $(CI_LOGS)/cluster-synth.pass
+
+# Verdict lines of a part. The damaged-input checks print FAIL lines on purpose, so only
+# their result is shown.
+ci_threads  = $(if $(filter tile-place,$(1)),,THREADS=$(CI_THREADS) FLOW_THREADS=$(CI_THREADS))
+ci_verdicts = $(if $(filter tile-place cluster-synth scan-sim-selftest %-bad,$(1)),true,\
+                grep -E '^(PASS|FAIL|N/A) |^SIGNOFF ' $(CI_LOGS)/$(1).log | sed 's/^/    /')
+
+# A part's summary is printed in one piece, so that the other part's lines do not cut into it.
+$(CI_LOGS)/%.pass:
+	@echo "ci: $* started"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* $(call ci_threads,$*) > $(CI_LOGS)/$*.log 2>&1; then result=passed; else result=FAILED; fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	{ echo "ci: $* $$result in $$((seconds / 60)) min $$((seconds % 60)) s, log $(CI_LOGS)/$*.log"; \
+	  $(call ci_verdicts,$*); \
+	  if [ $$result = FAILED ]; then tail -n 25 $(CI_LOGS)/$*.log | sed 's/^/    | /'; fi; } > $(CI_LOGS)/$*.summary; \
+	cat $(CI_LOGS)/$*.summary; \
+	[ $$result = passed ] && touch $@
 
 # ----------------------------------------------------------------------------
 # Function: benches at both levels
