@@ -180,3 +180,80 @@ gives each case and its outcome in the design.
        synchronized request while the ``clk`` domain is in reset, so a pulse of
        any length neither replays nor invents an access.
      - ``tile:test=short_pulse`` (pulses of 16 cycles and of 1 cycle).
+
+3 Review of the ECO revision
+============================
+
+Section 8 of the specification was reviewed against the requirements alone,
+with concrete cases worked on the routed base of run 34 (its netlist, DEF and
+sign-off parasitics at SS and FF). The table gives each case that showed a
+fault. The cases that showed none were the ``m_axis_tready`` path at 588 ps
+(+164.6 ps at SS), the slew of the moved egress wires (under 200 ps at SS with
+the pins at the top of the edge), the frozen tree's skew to the egress
+registers (within 27 ps of the mean), hold at FF on every stream port (at
+least +32.6 ps), the cells that the boundary change needs (none) and the shift
+mode (at least 8,897 ps of setup, no pin clash with ``scan_out``).
+
+.. list-table:: Findings of the ECO review
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The ECO freezes the tree and allows 2% of new cells, but the base it
+       starts from misses hold at FF (-11.1 ps on 29 endpoints, run 34) and
+       slew at SS (38 pins, worst 468.9 ps at ``wire3289/A``). Three of the
+       slew misses lie on the ``ring_clk`` tree net that feeds
+       ``clock_near_55`` and ``clock_near_56`` over about 220 um, which only a
+       new clock buffer mends, so the revision cannot pass sign-off as
+       specified.
+     - Serious
+     - The base closes its own misses before the ECO is made: the tree stage
+       feeds far clock buffers through repeaters, long wires are buffered
+       before routing, and the routed top's hold is repaired after its
+       balance. The ECO is then run on that base, and whatever the base still
+       misses stays listed for both revisions.
+     - Cluster closure run 36; ECO runs 35 and 37 and their sign-off.
+   * - E2
+     - Section 8 placed the egress output registers between the middle and
+       the north third of the east edge. They lie at y 122.6 to 142.3 um,
+       inside the middle third (77.4 to 154.9 um), and the register-to-pin
+       wire grows from 17 um to between 66 um (pins from 154.88 um) and
+       105 um (pins at the top of the edge).
+     - Minor
+     - Section 8 gives the measured positions, and the moved pins start at
+       the lower end of the north third.
+     - Wire lengths of the moved egress nets in the ECO run records.
+   * - E3
+     - Section 8 called each pin path one register and a wire. The ingress
+       inputs pass up to eight hold buffers (``s_axis_tdata[2]``, 326.5 ps at
+       SS) that FF hold needs, and ``m_axis_tready`` ends at the enable of
+       the egress output clock gate ``u_egress/_8318_``, clocked 111 ps before
+       the mean arrival, which the port skew check does not see.
+     - Minor
+     - Section 8 describes the measured paths, and the 118 ps per side come
+       out of measured slack (ingress 191.2 to 73.2 ps, ``m_axis_tready``
+       282.6 to 164.6 ps). Section 6.3 budgets a port's clock gate by its own
+       arrival.
+     - Port paths at both budgets in the ECO run records; sign-off slack of
+       ``cluster_eco``.
+   * - E4
+     - Section 6.3 said that the insertion delay at the port registers helps
+       the input budgets. The budgets count from the mean arrival, so the
+       insertion delay cancels, and read literally the sentence gave the
+       ``m_axis_tready`` gate 553 + 556 ps where it has 553 - 111 ps.
+     - Minor
+     - Section 6.3 now counts only each element's offset from the mean.
+     - Sign-off port budgets of both configurations.
+   * - E5
+     - The ECO's 2% was given as about 240 of 12,000 cells. The routed top of
+       run 34 has 16,213 cells (324 allowed) and its synthesized netlist 9,882
+       (198 allowed), so the figure matched neither reading.
+     - Minor
+     - The share is counted on the routed top that the ECO starts from, by
+       the cell census, and bounded by a goal of ``cluster_eco``.
+     - Goal on ``cells_added + cells_moved`` in the ECO sign-off.
