@@ -97,6 +97,7 @@ build/cluster/6_eco.odb: $(call src,build/cluster/6_eco1.odb flow/scripts/eco.tc
 CLUSTER_VT_TARGET ?= 85
 CLUSTER_VT_SLEW   ?= 310
 CLUSTER_VT_SETUP  ?= 40
+CLUSTER_VT_HOLD   ?= 5
 build/cluster/6_vt_before.v build/cluster/6_vt_before.spef &: $(call src,build/cluster/6_route.odb flow/scripts/cluster_vt_extract.tcl)
 	FLOW_INPUT=$< FLOW_OUTPUT=build/cluster/6_vt_before.v $(CLUSTER_OPENROAD) -log build/cluster/6_vt_extract.log flow/scripts/cluster_vt_extract.tcl
 
@@ -116,14 +117,21 @@ build/cluster/6_vt_swaps_slow.txt: $(call src,$(CLUSTER_VT_DEPS))
 	  || (tail -20 build/cluster/6_vt_balance_slow.log; exit 1)
 	mv $@.tmp $@
 
-# The clock balance again at the fast corner, on top of the slow corner's swaps. A hold step
-# there (faster tree cells above registers that miss hold) ended the sta session without a
-# message at its first pass, and was taken out (run 34).
-build/cluster/6_vt_swaps.txt: $(call src,build/cluster/6_vt_swaps_slow.txt $(CLUSTER_VT_DEPS))
+# The clock balance again at the fast corner, on top of the slow corner's swaps, then hold: the
+# tree cells above registers that miss hold are made faster where no other path loses (run 36).
+build/cluster/6_vt_swaps_fast.txt: $(call src,build/cluster/6_vt_swaps_slow.txt $(CLUSTER_VT_DEPS))
 	FLAT_CORNER=fast FLAT_LIBS="$(FLOW_FAST_LIBS)" $(CLUSTER_VT_FLAT) VT_PRESWAPS=$< \
-	  VT_STEPS="clock" VT_SWAPS=$@.tmp VT_REPORT=build/cluster/6_vt_balance_fast.rpt \
+	  VT_STEPS="clock hold" VT_HOLD_MARGIN=$(CLUSTER_VT_HOLD) VT_SWAPS=$@.tmp VT_REPORT=build/cluster/6_vt_balance_fast.rpt \
 	  $(CLUSTER_STA) flow/scripts/cluster_vt_balance.tcl > build/cluster/6_vt_balance_fast.log 2>&1 \
 	  || (tail -20 build/cluster/6_vt_balance_fast.log; exit 1)
+	mv $@.tmp $@
+
+# Setup at the slow corner once more, since the hold swaps speed capturing branches up.
+build/cluster/6_vt_swaps.txt: $(call src,build/cluster/6_vt_swaps_fast.txt $(CLUSTER_VT_DEPS))
+	FLAT_CORNER=slow FLAT_LIBS="$(FLOW_SLOW_LIBS)" $(CLUSTER_VT_FLAT) VT_PRESWAPS=$< VT_SETUP_MARGIN=$(CLUSTER_VT_SETUP) \
+	  VT_STEPS="setup" VT_SWAPS=$@.tmp VT_REPORT=build/cluster/6_vt_balance_check.rpt \
+	  $(CLUSTER_STA) flow/scripts/cluster_vt_balance.tcl > build/cluster/6_vt_balance_check.log 2>&1 \
+	  || (tail -20 build/cluster/6_vt_balance_check.log; exit 1)
 	mv $@.tmp $@
 
 build/cluster/6_vt.odb: $(call src,build/cluster/6_route.odb build/cluster/6_vt_swaps.txt flow/scripts/cluster_vt_apply.tcl)
