@@ -56,6 +56,7 @@ bench:
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
 -include flow/cluster.mk
+-include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, tile first, then the project's own scripts
