@@ -10,7 +10,7 @@ VIEWS_LOGS      := build/views/logs
 
 views_corner     = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
-.PHONY: views
+.PHONY: views views-budgets views-budgets-bad
 
 # ============================================================================
 # Levels
@@ -119,4 +119,37 @@ endef
 
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_tile_model,$(corner))))
 
-views: $(foreach level,$(VIEWS_LEVELS),views-$(level))
+# ============================================================================
+# Stream budgets of the cluster models
+# ============================================================================
+
+# An integrator times the stream ports against the slow model, so each revision's setup and
+# clock-to-output arcs must fit in the period less its ingress and egress budgets. Output arcs
+# are read at the constraints' port load.
+VIEWS_PERIOD   := 1176
+VIEWS_LOAD     := 5.0
+views_budgets   = tclsh flow/scripts/views_budgets.tcl -liberty $(1) -cell cluster -period $(VIEWS_PERIOD) \
+                  -load $(VIEWS_LOAD) -budget "s_axis_ $(2)" -budget "m_axis_ $(3)"
+
+define views_check
+.PHONY: views-budgets-$(1)
+views-budgets-$(1): build/views/$(1)/cluster_SS.lib
+	$(call views_budgets,$$<,$(VIEWS_$(1)_INGRESS),$(VIEWS_$(1)_EGRESS))
+endef
+
+$(foreach level,$(VIEWS_CLUSTERS),$(eval $(call views_check,$(level))))
+
+views-budgets: $(addprefix views-budgets-,$(VIEWS_CLUSTERS))
+
+# The late model must fail on one setup arc, one clock-to-output arc and a port without an arc,
+# and pass the rest.
+views-budgets-bad:
+	@mkdir -p $(VIEWS_LOGS)
+	! $(call views_budgets,tests/cases/views_budgets_late.lib,529,470) > $(VIEWS_LOGS)/budgets_bad.log
+	grep -Eq '^s_axis_tdata +setup .* FAIL$$' $(VIEWS_LOGS)/budgets_bad.log
+	grep -Eq '^m_axis_tvalid +clock-to-output .* FAIL$$' $(VIEWS_LOGS)/budgets_bad.log
+	grep -Eq '^m_axis_tlast +clock-to-output .* 1 without arc +FAIL$$' $(VIEWS_LOGS)/budgets_bad.log
+	test $$(grep -Ec '^[a-z_]+ .* FAIL$$' $(VIEWS_LOGS)/budgets_bad.log) -eq 3
+	test $$(grep -Ec '^[a-z_]+ .* PASS$$' $(VIEWS_LOGS)/budgets_bad.log) -eq 2
+
+views: $(foreach level,$(VIEWS_LEVELS),views-$(level)) views-budgets
