@@ -153,3 +153,28 @@ built-in `read_slang`, Verilator 5, Icarus Verilog, KLayout, and, for
 | `make cluster-checks` | The project's flat timing, flat skew, channel, SLVT share, reset and scan shift checks on the routed cluster |
 | `make tile-eco` | The tile's routed-database ECO stage (threshold swaps and scan-input buffers, routing only the new nets), part of the chain to GDS (run 33) |
 | `make cluster-eco` | The cluster's ECO rounds that insert cells and route only their own nets; outside the chain, because their routes leave corner-spacing violations against frozen nets and worsen setup on the scan inputs (run 32) |
+
+## Hand-off views
+
+`make views` writes the views of the tile to `build/views/tile`, of the base
+cluster to `build/views/cluster` and of the ECO revision, from its database in
+`build/eco` and its constraints in `eco/`, to `build/views/cluster_eco`. It
+then reads each cluster revision's slow model and checks that the stream ports'
+setup and clock-to-output arcs, referred to the top's clock insertion given in
+the same model, fit in the 1,176 ps period less that revision's ingress and
+egress budgets (`make views-budgets`). Each folder holds the files below, named
+after the design (`tile` or `cluster`).
+
+| View | Files | Written by |
+|---|---|---|
+| Layout | `.gds` | the level's GDS, with the tiles merged into the cluster's |
+| Abstract | `.lef` | `write_abstract_lef` on the routed database; the tile's is its flow's `tile.lef` |
+| Timing models | `_SS.lib`, `_TT.lib`, `_FF.lib` | `write_timing_model`, one corner a session, from the level's constraints without driving cells and with the tiles' models as macros; the tile's are its flow's three views |
+| Netlist | `.v` | the routed netlist without fill and tap cells |
+| Parasitics | `_SS.spef`, `_TT.spef`, `_FF.spef` | one OpenRCX extraction of the routed database with the kit's rules, written for each corner |
+| Constraints | `_func.sdc`, `_shift.sdc` | each mode's constraints, read with the routed parasitics and written out flat by `write_sdc` |
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction, which is also the one that sign-off reads at every
+corner. The corners differ in their cell libraries only. The models' arcs carry
+no OCV derate, which the chip's own timing applies to them.
