@@ -168,8 +168,8 @@ after the design (`tile` or `cluster`).
 | View | Files | Written by |
 |---|---|---|
 | Layout | `.gds` | the level's GDS, with the tiles merged into the cluster's |
-| Abstract | `.lef` | `write_abstract_lef` on the routed database; the tile's is its flow's `tile.lef` |
-| Timing models | `_SS.lib`, `_TT.lib`, `_FF.lib` | `write_timing_model`, one corner a session, from the level's constraints without driving cells and with the tiles' models as macros; the tile's are its flow's three views |
+| Abstract | `.lef` | `write_abstract_lef` on the routed cluster, and the tile flow's own `tile.lef` |
+| Timing models | `_SS.lib`, `_TT.lib`, `_FF.lib` | `write_timing_model` on the routed cluster, one corner a session, from its constraints without driving cells and with the tiles' models as macros, and the tile flow's own three views |
 | Netlist | `.v` | the routed netlist without fill and tap cells |
 | Parasitics | `_SS.spef`, `_TT.spef`, `_FF.spef` | one OpenRCX extraction of the routed database with the kit's rules, written for each corner |
 | Constraints | `_func.sdc`, `_shift.sdc` | each mode's constraints, read with the routed parasitics and written out flat by `write_sdc` |
