@@ -107,6 +107,7 @@ bench:
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
 -include flow/cluster.mk
+-include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, tile first, then the project's own scripts
