@@ -371,9 +371,15 @@ if {"hold" in $steps} {
     foreach path $paths {
       set endpoint [get_property $path endpoint]
       if {[in_tile [full_name $endpoint]]} continue
-      if {[catch {register_clock_pin $endpoint} capture_clock]} continue
-      set launch_clock  [get_property $path startpoint]
-      if {$capture_clock eq "" || [get_property $launch_clock direction] ne "input"} continue
+      if {[catch {register_clock_pin $endpoint} capture_clock] || $capture_clock eq ""} {
+        if {$pass == 1} { note "  [full_name $endpoint]: no clock pin found ($capture_clock)" }
+        continue
+      }
+      set start [get_property $path startpoint]
+      if {[catch {register_clock_pin $start} launch_clock] || $launch_clock eq ""} {
+        if {$pass == 1} { note "  [full_name $endpoint]: launched from [get_full_name $start], no register" }
+        continue
+      }
       set shared [tree_path $launch_clock]
       set capture [tree_path $capture_clock]
       if {$pass == 1} {
