@@ -48,17 +48,21 @@ Bench figures                        ``tile_latency_cycles``, ``mac_busy_pct``,
                                      ``ingress_beats_pct``, ``egress_beats_pct``
 ===================================  =============================================================
 
-The main figures of the cluster follow. They are plan figures, and section 9.2
-lists those that will be measured. Trial synthesis and placement will correct
-the cell counts.
+The main figures of the cluster follow. The cell counts are given as planned
+and as routed in the run named, and the other figures are those of the
+specification and the plan. Section 9.2 lists the figures that the benches and
+the flow measure.
 
 ===================================  ==================  =====================================
 Figure                               Value               Basis
 ===================================  ==================  =====================================
 Main clock                           850 MHz, 1,176 ps   specification
 Cells, tile as placed                24,000              plan, 8 in the cluster
+Cells, tile as routed                37,507              run 33 (section 3.1)
 Cells, cluster top                   12,000              plan
-Cells, cluster                       204,000             8 x 24,000 + 12,000
+Cells, cluster top as routed         16,213              run 34 (section 6.6)
+Cells, cluster                       204,000             plan, 8 x 24,000 + 12,000
+Cells, cluster as routed             316,269             8 x 37,507 + 16,213, runs 33 and 34
 SRAM macros                          40                  5 per tile
 MAC lanes per tile                   8 (4 to 8)          ``LANES``, set after trial synthesis
 MAC rate per tile, 8 lanes           6.8 GMAC/s          8 per cycle at 850 MHz
