@@ -573,9 +573,25 @@ with ``ring_clk``, the resets, the barrier and the scan inputs below it. The
 scan outputs sit on the east edge below the middle. West and east pins are on
 M4 and north and south pins on M5.
 
-The west edge holds 62 pins at a pitch of 0.192 um, about 12 um of its 94 um.
-The north and south edges hold 72 pins each at 0.096 um, about 7 um, which
-must fit over the east strip. Signal routing in the tile uses M2 to M6.
+The table gives the signal pins on each edge of the 145.16 x 104.16 um outline,
+as placed in the abstract of the tile of run 33. Spans run from the first pin
+centre to the last.
+
+=====  ====  =====  =========  ==================  ========
+Edge   Pins  Layer  Pitch, um  Span, um            Edge, um
+=====  ====  =====  =========  ==================  ========
+West   62    M4     0.192      y 48.06 to 61.50    104.16
+East   55    M4     0.192      y 49.21 to 61.50    104.16
+North  72    M5     0.096      x 120.16 to 126.97  145.16
+South  72    M5     0.096      x 120.16 to 126.97  145.16
+=====  ====  =====  =========  ==================  ========
+
+The west pins take 13.4 um of their edge, of which 2.1 um are the gaps on both
+sides of ``clk``. The east pins take 12.3 um, with a gap of 2.1 um between the
+scan outputs and the link. The north and south pins take 6.8 um each and lie
+over the router block, inside the east strip, which runs from the halo of the
+bank W column at x 103.1 um to the core edge at 144.1 um. Signal routing in
+the tile uses M2 to M6.
 
 5.4 Tile grid
 -------------
