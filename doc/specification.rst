@@ -603,24 +603,50 @@ The M6 straps are the tile's supply pins.
 5.5 Cluster
 -----------
 
-The cluster places the tiles in two rows of four with 12 um channels between
-them. A west strip of about 24 um holds the ingress, the ring master, the
-barrier and the reset logic beside the ``s_axis_*`` pins at the middle of the
-west edge. An east strip of the same width holds the egress. Its row FIFOs sit
-between the two rows' east links, and its output registers between the middle
-and the north third of the east edge (section 8). The die size follows.
+The cluster places the tiles in two rows of four, R0 in both rows, with
+channels of at most 12 um between them. Row 0 is the north row. A west strip
+of about 24 um holds the ingress beside the ``s_axis_*`` pins at the middle of
+the west edge, and the reset synchronizers. An east strip of about the same
+width holds the egress. Its row FIFOs sit between the two rows' east links,
+and its output registers lie at y 122.6 to 142.3 um, inside the middle third
+of the east edge (section 8). The ring master's host port is placed beside its
+pins on the west edge. The master's node for the cluster registers, the
+cluster registers and the barrier are placed where the horizontal channel
+crosses the middle vertical channel, and each tile's reset leaves beside its
+west edge. These positions are those of the routed cluster of run 34.
 
-=====================  ==========  =====================================================
-Axis                   um          Sum
-=====================  ==========  =====================================================
-East-west              608         24 + 4 x 131 + 3 x 12 + 24
-North-south            212         2 x 94 + 12, with a 6 um margin at both edges
-=====================  ==========  =====================================================
+The floorplan sizes the die from the tile outline with 24 um strips, 12 um
+channels and 6 um margins at the south and north edges. It then steps the
+tiles by pitches rounded down to the M4 track grid (0.432 um) in x and to eight
+cell rows (2.16 um) in y, so that no channel is wider than 12 um. The channels
+therefore come out narrower, and the east strip and the north margin take up
+the difference. The table gives the plan's derivation beside the tile
+positions of run 29, which run 34 keeps, and ``make check-channels`` measured
+the same channels in run 29.
+
+=====================  ==========  ===========  ===========================================
+Item                   Plan, um    Run 29, um   Basis of the measured figure
+=====================  ==========  ===========  ===========================================
+West strip             24          24.192       24 um rounded to the M4 track grid
+Tile columns           4 x 131     4 x 145.16   tile outline (section 5.1)
+Vertical channels      3 x 12      3 x 11.656   pitch 156.816 um, 157.16 um rounded down
+East strip             24          24.840       remainder of the die width
+Die, east-west         608         664.64       2 x 24 + 4 x 145.16 + 3 x 12
+South margin           6           6.480        6 um rounded to the row grid
+Tile rows              2 x 94      2 x 104.16   tile outline (section 5.1)
+Horizontal channel     12          10.320       pitch 114.48 um, 116.16 um rounded down
+North margin           6           7.200        remainder of the die height
+Die, north-south       212         232.32       2 x 6 + 2 x 104.16 + 12
+=====================  ==========  ===========  ===========================================
 
 East-west links face each other across the vertical channels at the same
 height, and north-south links across the horizontal channel at the same x.
-The ring returns from (0,3) to (1,0) and from (1,3) to the master along the
-horizontal channel, about 560 um, well within the 10 ns ring period.
+The ring returns from (0,3) to (1,0) and from (1,3) to the master's node,
+with repeaters in the strips and channels. In run 34 each bit of the first
+return is routed at 856 to 860 um through eight or nine repeaters, and each
+bit of the second at 421 to 449 um through three to six, because the node sits
+at the middle of the cluster. Both are well within the 10 ns ring period, and
+the worst ``ring_clk`` path of run 34 keeps 4.5 ns of setup slack at SS.
 
 The clock enters at the middle of the west edge, runs east along the
 horizontal channel and branches north and south up the vertical channels to
