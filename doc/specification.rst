@@ -909,22 +909,25 @@ stream overlap the burst, a ring write lands inside a burst's W1 part, and a
 9.2 Figures
 -----------
 
-The figures below are measured by the benches and the flow. None has been
-measured yet, and the values given are the targets.
+The figures below are measured by the benches and the flow against the targets
+given. The target for the tile's cells is the plan's figure, and section 3.1
+sets the measured counts beside it. The measured figures, with the run that
+made each, are listed in the Diopside-TILE README, section Targets and
+results.
 
-===========================  ========  ==================================================
-Figure                       Target    Measured by
-===========================  ========  ==================================================
-``tile_latency_cycles``      <= 5      tile testbench, head flit, no contention
-``mac_busy_pct``             100       tile testbench, burst on data in the banks
-``ingress_beats_pct``        100       cluster testbench, sustained workload
-``egress_beats_pct``         100       cluster testbench, sustained workload
-Tile cells as placed         24,000    placement of the tile
-Tile utilization             54%       project script on the placed tile
-SLVT share                   <= 28%    project script, both levels
-Skew across the cluster, ps  <= 100    project script on the routed cluster
-Static IR drop, each level   <= 1.5%   sign-off at each level
-===========================  ========  ==================================================
+===========================  =============  ==================================================
+Figure                       Target         Measured by
+===========================  =============  ==================================================
+``tile_latency_cycles``      <= 5           tile testbench, head flit, no contention
+``mac_busy_pct``             100            tile testbench, burst on data in the banks
+``ingress_beats_pct``        100            cluster testbench, sustained workload
+``egress_beats_pct``         100            cluster testbench, sustained workload
+Tile cells as placed         24,000 (plan)  placement of the tile (section 3.1)
+Tile utilization             54%            project script on the placed tile
+SLVT share                   <= 28%         project script, both levels
+Skew across the cluster, ps  <= 100         project script on the routed cluster
+Static IR drop, each level   <= 1.5%        sign-off at each level
+===========================  =============  ==================================================
 
 9.3 Model checking
 ------------------
