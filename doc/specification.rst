@@ -588,10 +588,9 @@ South  72    M5     0.096      x 120.16 to 126.97  145.16
 
 The west pins take 13.4 um of their edge, of which 2.1 um are the gaps on both
 sides of ``clk``. The east pins take 12.3 um, with a gap of 2.1 um between the
-scan outputs and the link. The north and south pins take 6.8 um each and lie
-over the router block, inside the east strip, which runs from the halo of the
-bank W column at x 103.1 um to the core edge at 144.1 um. Signal routing in
-the tile uses M2 to M6.
+scan outputs and the link. The north and south pins take 6.8 um each, well
+inside the east strip, which runs from the halo of the bank W column at x 103.1
+um to the core edge at 144.1 um. Signal routing in the tile uses M2 to M6.
 
 5.4 Tile grid
 -------------
@@ -617,12 +616,12 @@ west edge. These positions are those of the routed cluster of run 34.
 
 The floorplan sizes the die from the tile outline with 24 um strips, 12 um
 channels and 6 um margins at the south and north edges. It then steps the
-tiles by pitches rounded down to the M4 track grid (0.432 um) in x and to eight
-cell rows (2.16 um) in y, so that no channel is wider than 12 um. The channels
-therefore come out narrower, and the east strip and the north margin take up
-the difference. The table gives the plan's derivation beside the tile
-positions of run 29, which run 34 keeps, and ``make check-channels`` measured
-the same channels in run 29.
+tiles by pitches rounded down to the M4 track grid (0.432 um) in x and to
+eight cell rows (2.16 um) in y, so that no channel is wider than 12 um. The
+channels therefore come out narrower, the first column and row move onto the
+grid, and the east strip and the north margin take up the remainder. The table
+gives the plan's derivation beside the tile positions of run 29, which run 34
+keeps, and ``make check-channels`` measured the same channels in run 29.
 
 =====================  ==========  ===========  ===========================================
 Item                   Plan, um    Run 29, um   Basis of the measured figure
