@@ -306,7 +306,9 @@ foreach clock [expr {"clock" in $steps ? {clk ring_clk} : {}}] {
 # launching one are made one flavour faster, leaf first. A swap is kept when the endpoint's
 # slack rises, no sink below the cell comes before the clock's earliest, and the least hold
 # slack of the paths launched by the registers below the cell stays at or above the lesser of
-# the margin and what it was. The slow corner's setup is judged again by a later run.
+# the margin and what it was. The slow corner's setup is judged again by a later run. Clock
+# gates are left as they are: after an ICGx1 had been swapped, the next timing update ended
+# sta with a segmentation fault (run 36).
 proc tree_path {pin} {
   set cells {}
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -367,15 +369,25 @@ if {"hold" in $steps} {
     note [format "hold pass %d: %d endpoints under %.0f ps, worst %.1f ps" $pass [llength $paths] $hold_margin \
       [expr {[llength $paths] ? $worst : 0.0}]]
     if {![llength $paths]} break
-    set made 0
+
+    # A path end holds the timing graph's edges, which a swap rebuilds: the names are read
+    # first, since reading a path end after a swap ended sta on an assertion (run 36).
+    set failing {}
     foreach path $paths {
-      set endpoint [get_property $path endpoint]
+      lappend failing [list [get_full_name [get_property $path endpoint]] \
+        [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+    }
+    set made 0
+    foreach entry $failing {
+      lassign $entry endpoint_name start_name slack
+      set endpoint [get_pins -quiet $endpoint_name]
+      set start    [get_pins -quiet $start_name]
+      if {[llength $endpoint] != 1 || [llength $start] != 1} continue
       if {[in_tile [full_name $endpoint]]} continue
       if {[catch {register_clock_pin $endpoint} capture_clock] || $capture_clock eq ""} {
         if {$pass == 1} { note "  [full_name $endpoint]: no clock pin found ($capture_clock)" }
         continue
       }
-      set start [get_property $path startpoint]
       if {[catch {register_clock_pin $start} launch_clock] || $launch_clock eq ""} {
         if {$pass == 1} { note "  [full_name $endpoint]: launched from [get_full_name $start], no register" }
         continue
@@ -384,7 +396,7 @@ if {"hold" in $steps} {
       set capture [tree_path $capture_clock]
       if {$pass == 1} {
         note [format "  %s: %.1f ps, capture branch %d cells, %d shared with the launch" [full_name $endpoint] \
-          [get_property $path slack] [llength $capture] [llength [lmap node $capture { expr {$node in $shared ? 1 : [continue]} }]]]
+          $slack [llength $capture] [llength [lmap node $capture { expr {$node in $shared ? 1 : [continue]} }]]]
       }
       foreach node $capture {
         if {$node in $shared || [dict exists $tried $node]} continue
@@ -396,7 +408,7 @@ if {"hold" in $steps} {
         set inst $cell_of($node)
         set ref  [get_property $inst ref_name]
         set next [faster $ref]
-        if {$next eq ""} continue
+        if {$next eq "" || [string match ICG* $ref]} continue
         set before_slack [get_property $endpoint slack_min]
         set before_launch [launched_hold $node]
         swap $inst $next
