@@ -385,22 +385,21 @@ if {"hold" in $steps} {
       if {[llength $endpoint] != 1 || [llength $start] != 1} continue
       if {[in_tile [full_name $endpoint]]} continue
       if {[catch {register_clock_pin $endpoint} capture_clock] || $capture_clock eq ""} {
-        if {$pass == 1} { note "  [full_name $endpoint]: no clock pin found ($capture_clock)" }
+        if {$pass <= 4} { note "  [full_name $endpoint]: no clock pin found ($capture_clock)" }
         continue
       }
       if {[catch {register_clock_pin $start} launch_clock] || $launch_clock eq ""} {
-        if {$pass == 1} { note "  [full_name $endpoint]: launched from [get_full_name $start], no register" }
+        if {$pass <= 4} { note "  [full_name $endpoint]: launched from [get_full_name $start], no register" }
         continue
       }
       set shared [tree_path $launch_clock]
       set capture [tree_path $capture_clock]
-      if {$pass == 1} {
+      if {$pass <= 4} {
         note [format "  %s: %.1f ps, capture branch %d cells, %d shared with the launch" [full_name $endpoint] \
           $slack [llength $capture] [llength [lmap node $capture { expr {$node in $shared ? 1 : [continue]} }]]]
       }
       foreach node $capture {
         if {$node in $shared || [dict exists $tried $node]} continue
-        dict set tried $node 1
         if {![info exists below($node)]} continue
         set has_tile 0
         foreach pin $below($node) { if {[in_tile [full_name $pin]]} { set has_tile 1; break } }
@@ -424,6 +423,7 @@ if {"hold" in $steps} {
           incr made
         } else {
           replace_cell $inst [lindex [get_lib_cells */$ref] 0]
+          dict set tried $node 1
         }
         if {[get_property $endpoint slack_min] >= $hold_margin} break
       }
