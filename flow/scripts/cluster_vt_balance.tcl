@@ -383,7 +383,10 @@ if {"hold" in $steps} {
       set endpoint [get_pins -quiet $endpoint_name]
       set start    [get_pins -quiet $start_name]
       if {[llength $endpoint] != 1 || [llength $start] != 1} continue
-      if {[in_tile [full_name $endpoint]]} continue
+      if {[in_tile [full_name $endpoint]]} {
+        if {$pass <= 4} { note [format "  %s: %.1f ps from %s, inside a tile, left" $endpoint_name $slack $start_name] }
+        continue
+      }
       if {[catch {register_clock_pin $endpoint} capture_clock] || $capture_clock eq ""} {
         if {$pass <= 4} { note "  [full_name $endpoint]: no clock pin found ($capture_clock)" }
         continue
