@@ -370,20 +370,19 @@ if {"hold" in $steps} {
       [expr {[llength $paths] ? $worst : 0.0}]]
     if {![llength $paths]} break
 
-    # A path end holds the timing graph's edges, which a swap rebuilds: the names are read
-    # first, since reading a path end after a swap ended sta on an assertion (run 36).
+    # A later path search frees the path ends of this one, so their pins and slacks are read
+    # first: reading a path end after a search ended sta on an assertion (run 36). Pins keep
+    # through a swap, and names with brackets do not serve as patterns.
     set failing {}
     foreach path $paths {
-      lappend failing [list [get_full_name [get_property $path endpoint]] \
-        [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+      lappend failing [list [get_property $path endpoint] [get_property $path startpoint] [get_property $path slack]]
     }
     set made 0
     foreach entry $failing {
-      lassign $entry endpoint_name start_name slack
-      set endpoint [get_pins -quiet $endpoint_name]
-      set start    [get_pins -quiet $start_name]
-      if {[llength $endpoint] != 1 || [llength $start] != 1} continue
-      if {[in_tile [full_name $endpoint]]} {
+      lassign $entry endpoint start slack
+      set endpoint_name [full_name $endpoint]
+      set start_name    [full_name $start]
+      if {[in_tile $endpoint_name]} {
         if {$pass <= 4} { note [format "  %s: %.1f ps from %s, inside a tile, left" $endpoint_name $slack $start_name] }
         continue
       }
