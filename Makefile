@@ -56,14 +56,16 @@ bench:
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
 -include flow/cluster.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
-# Sign-off of every level, tile first, then the project's own scripts
+# Sign-off of every level, tile first, then the ECO revision, then the project's own scripts
 # ----------------------------------------------------------------------------
-signoff: tile cluster-gds
+signoff: tile cluster-gds eco-gds
 	signoff run signoff/tile.toml -j $(THREADS) --out build/signoff/tile
 	signoff run signoff/cluster.toml -j $(THREADS) --out build/signoff/cluster
-	$(MAKE) scan-sim-tile scan-sim-cluster cluster-checks
+	signoff run signoff/cluster_eco.toml -j $(THREADS) --out build/signoff/cluster_eco
+	$(MAKE) scan-sim-tile scan-sim-cluster cluster-checks eco-checks
 
 # ----------------------------------------------------------------------------
 # Layout pictures, committed under doc/images

@@ -1,0 +1,74 @@
+# ============================================================================
+# cluster_eco_route.tcl : detailed route of the ECO's nets, frozen neighbours
+# ============================================================================
+
+# Each attempt is one session of the base's flow/scripts/eco_route.tcl: every routed net but the
+# open ones is frozen, and nets named by markers or by pins without access points lose their
+# wires and join the next attempt. A route is taken only from the second attempt on, once the
+# open nets' own wires are checked against their neighbours.
+set output   $::env(ECO_OUTPUT)
+set threads  $::env(ECO_THREADS)
+set attempts [expr {[info exists ::env(ECO_ATTEMPTS)] ? $::env(ECO_ATTEMPTS) : 4}]
+set passes   [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 6}]
+
+proc read_names {path} {
+  if {![file exists $path]} { return {} }
+  set file [open $path]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  return [lsearch -all -inline -not $names {}]
+}
+proc write_names {path names} {
+  set file [open $path w]
+  foreach name $names { puts $file $name }
+  close $file
+}
+
+set open_names [read_names $output/2_open_nets.txt]
+if {[llength $open_names] == 0} { error "eco_route: no net to route" }
+
+set input  $output/2_edit.odb
+set reopen {}
+set routed ""
+set log [open $output/3_route_attempts.rpt w]
+puts $log [format "%-8s %-6s %-8s %-8s %s" attempt nets markers reopened result]
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  set result $output/3_route$attempt.odb
+  file delete -force $result
+  write_names $output/3_open.txt $open_names
+  write_names $output/3_reopen.txt $reopen
+  set ::env(ECO_ROUTE_IN)     $input
+  set ::env(ECO_ROUTE_OUT)    $result
+  set ::env(ECO_ROUTE_OPEN)   $output/3_open.txt
+  set ::env(ECO_ROUTE_REOPEN) $output/3_reopen.txt
+  set ::env(ECO_ROUTE_NETS)   $output/3_marker_nets.txt
+  set ::env(ECO_ROUTE_DRC)    $output/3_route$attempt.drc
+  set ::env(ECO_ROUTE_PASSES) [expr {$attempt == $attempts ? "" : $passes}]
+  exec openroad -no_init -no_splash -exit -threads $threads -log $output/3_route$attempt.log \
+    flow/scripts/eco_route.tcl >@stdout 2>@stderr
+
+  set routed_nets [expr {[llength $open_names] + [llength $reopen]}]
+  set open_names [lsort -unique [concat $open_names $reopen]]
+  set reopen {}
+  foreach name [lsort -unique [read_names $output/3_marker_nets.txt]] {
+    if {$name ni $open_names} { lappend reopen $name }
+  }
+  if {![file exists $result]} {
+    puts $log [format "%-8d %-6d %-8s %-8d %s" $attempt $routed_nets - [llength $reopen] "pins without access points"]
+    continue
+  }
+  set markers [regexp -all {violation type} [exec cat $output/3_route$attempt.drc]]
+  set taken [expr {$markers == 0 && $attempt >= 2}]
+  puts $log [format "%-8d %-6d %-8d %-8d %s" $attempt $routed_nets $markers [llength $reopen] [expr {$taken ? "taken" : "again"}]]
+  flush $log
+  if {$taken} {
+    set routed $result
+    break
+  }
+  set input $result
+}
+close $log
+puts [exec cat $output/3_route_attempts.rpt]
+if {$routed eq ""} { error "eco_route: markers remain after $attempts attempts" }
+write_names $output/3_routed_nets.txt $open_names
+file copy -force $routed $output/3_route.odb
