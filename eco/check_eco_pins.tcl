@@ -110,16 +110,23 @@ proc wire_key {net} {
   }
   return $key
 }
+# Nets that the ECO routed (CHECK_ROUTED, a name a line) may differ.
+set routed {}
+set file [open $::env(CHECK_ROUTED)]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] ne ""} { dict set routed [string trim $line] 1 }
+}
+close $file
 set rewired {}
-set egress_nets [lmap name [dict keys $after] { [[$block findBTerm $name] getNet] getName }]
 foreach net [$base_block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {$name in $egress_nets} continue
+  if {[dict exists $routed $name]} continue
   set other [$block findNet $name]
   if {$other eq "NULL" || [wire_key $other] ne [wire_key $net]} { lappend rewired $name }
 }
-result [expr {[llength $rewired] == 0}] other_wires "[llength $rewired] other nets with changed wires [lrange $rewired 0 4]"
+result [expr {[llength $rewired] == 0}] other_wires \
+  "[llength $rewired] other nets with changed wires [lrange $rewired 0 4], [dict size $routed] routed by the ECO"
 
 if {$failures} {
   puts "check_eco_pins: FAIL $failures"

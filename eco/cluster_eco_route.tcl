@@ -67,8 +67,46 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   }
   set input $result
 }
+if {$routed eq ""} {
+  close $log
+  error "eco_route: markers remain after $attempts attempts"
+}
+
+# The router does not hold its wires to corner spacing against frozen nets (runs 31 and 35), and
+# only sign-off's routing check sees those markers. ECO_MARKERS lists the pairs that it named on
+# an earlier route of the same base, a pair a line: the ECO's net, then the frozen net beside it.
+# Both are routed once more with every other net frozen, the frozen one without its old wires.
+set pairs {}
+if {[info exists ::env(ECO_MARKERS)]} {
+  foreach line [read_names $::env(ECO_MARKERS)] {
+    if {[string match #* $line]} continue
+    if {[llength $line] != 2} { error "eco_route: unparsed marker pair: $line" }
+    lappend pairs $line
+  }
+}
+if {[llength $pairs]} {
+  set result $output/3_route_markers.odb
+  file delete -force $result
+  write_names $output/3_open.txt [lsort -unique [lmap pair $pairs { lindex $pair 0 }]]
+  write_names $output/3_reopen.txt [lsort -unique [lmap pair $pairs { lindex $pair 1 }]]
+  set ::env(ECO_ROUTE_IN)     $routed
+  set ::env(ECO_ROUTE_OUT)    $result
+  set ::env(ECO_ROUTE_DRC)    $output/3_route_markers.drc
+  set ::env(ECO_ROUTE_PASSES) ""
+  exec openroad -no_init -no_splash -exit -threads $threads -log $output/3_route_markers.log \
+    flow/scripts/eco_route.tcl >@stdout 2>@stderr
+  if {![file exists $result]} { error "eco_route: the marker pairs' route stopped on pins without access points" }
+  set markers [regexp -all {violation type} [exec cat $output/3_route_markers.drc]]
+  puts $log [format "%-8s %-6d %-8d %-8s %s" pairs [expr {2 * [llength $pairs]}] $markers - \
+    [expr {$markers == 0 ? "taken" : "markers left"}]]
+  if {$markers} {
+    close $log
+    error "eco_route: the marker pairs' route ends with $markers markers"
+  }
+  set routed $result
+  set open_names [lsort -unique [concat $open_names [lmap pair $pairs { lindex $pair 1 }]]]
+}
 close $log
 puts [exec cat $output/3_route_attempts.rpt]
-if {$routed eq ""} { error "eco_route: markers remain after $attempts attempts" }
 write_names $output/3_routed_nets.txt $open_names
 file copy -force $routed $output/3_route.odb

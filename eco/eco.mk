@@ -33,12 +33,17 @@ build/eco/1_pins.odb build/eco/2_edit.odb build/eco/2_open_nets.txt &: $(call sr
 # Routing
 # ============================================================================
 
-# Only the ECO's nets are routed, every other net frozen as it is (FLOW_ECO_HALO = -1). A halo
-# of routed neighbours left the router free to rework them, which broke corner spacing in the
-# tile (run 31); the egress nets routed clean among frozen ones (run 35).
-build/eco/3_route.odb: $(call src,build/eco/2_edit.odb build/eco/2_open_nets.txt eco/cluster_eco_route.tcl \
-                       flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl)
-	ECO_OUTPUT=build/eco ECO_THREADS=$(ECO_THREADS) FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 FLOW_ECO_HALO=-1 \
+# Only the ECO's nets are routed, every other net frozen as it is (FLOW_ECO_HALO = -1). The
+# router left two corner-spacing markers against frozen nets that only sign-off's routing check
+# found; the pairs it named are routed once more (ECO_MARKERS), which came out clean (run 35).
+# The pairs belong to run 34's base: on a new base the file is emptied, and refilled from the
+# routing check of the first route if that finds markers.
+ECO_MARKERS ?= eco/cluster_eco_markers.txt
+
+build/eco/3_route.odb build/eco/3_routed_nets.txt &: $(call src,build/eco/2_edit.odb build/eco/2_open_nets.txt \
+                       eco/cluster_eco_route.tcl $(ECO_MARKERS) flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl)
+	ECO_OUTPUT=build/eco ECO_THREADS=$(ECO_THREADS) ECO_MARKERS=$(ECO_MARKERS) \
+	  FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 FLOW_ECO_HALO=-1 \
 	  tclsh eco/cluster_eco_route.tcl > build/eco/3_route.log 2>&1 || (tail -20 build/eco/3_route.log; exit 1)
 
 # ============================================================================
@@ -129,14 +134,14 @@ eco-pin-paths: build/eco/6_final.odb build/eco/6_final.spef $(ECO_BASE)
 	mv build/eco/pin_paths.rpt.tmp build/eco/pin_paths.rpt
 	cat build/eco/pin_paths.rpt
 
-eco-check-pins: build/eco/6_final.odb $(ECO_BASE)
-	CHECK_BASE=$(ECO_BASE) CHECK_DB=$< $(ECO_OPENROAD) -log build/eco/check_pins.log eco/check_eco_pins.tcl
+eco-check-pins: build/eco/6_final.odb build/eco/3_routed_nets.txt $(ECO_BASE)
+	CHECK_BASE=$(ECO_BASE) CHECK_DB=$< CHECK_ROUTED=build/eco/3_routed_nets.txt $(ECO_OPENROAD) -log build/eco/check_pins.log eco/check_eco_pins.tcl
 
 # The check must fail on a copy with one egress pin back at the middle, two pins swapped and
 # the wire of a net beside them gone.
-eco-check-pins-bad: build/eco/6_final.odb $(ECO_BASE)
+eco-check-pins-bad: build/eco/6_final.odb build/eco/3_routed_nets.txt $(ECO_BASE)
 	CHECK_DB=$< CHECK_OUTPUT=build/eco/pins_bad.odb $(ECO_OPENROAD) tests/cases/eco_pins_bad.tcl
-	! CHECK_BASE=$(ECO_BASE) CHECK_DB=build/eco/pins_bad.odb $(ECO_OPENROAD) -log build/eco/check_pins_bad.log \
+	! CHECK_BASE=$(ECO_BASE) CHECK_DB=build/eco/pins_bad.odb CHECK_ROUTED=build/eco/3_routed_nets.txt $(ECO_OPENROAD) -log build/eco/check_pins_bad.log \
 	  eco/check_eco_pins.tcl
 	grep -q '^FAIL  north_third  1 pins' build/eco/check_pins_bad.log
 	grep -q '^FAIL  order' build/eco/check_pins_bad.log
