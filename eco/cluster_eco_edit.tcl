@@ -15,11 +15,6 @@ set die    [$block getDieArea]
 set output $::env(ECO_OUTPUT)
 file mkdir $output
 
-proc footprint {master} {
-  regsub {_(R|L|SL)$} [$master getName] {} name
-  return $name
-}
-
 # ============================================================================
 # Cells of the top
 # ============================================================================
@@ -182,6 +177,7 @@ for {set round 0} {1} {incr round} {
     puts $report [format "%-6d %-12s %-20s %10.1f" $round $name $port $slack]
     if {$slack < $margin} { lappend short $port }
   }
+  flush $report
   if {[llength $short] == 0} break
   foreach port $short {
     set inst [port_buffer $block $port]
@@ -194,6 +190,7 @@ for {set round 0} {1} {incr round} {
     if {$inst ni $resized} { lappend resized $inst }
     puts $report "resized [$inst getName] to [$master getName] for $port"
   }
+  flush $report
 }
 close $report
 puts [exec cat $output/2_pin_paths.rpt]
