@@ -4,7 +4,7 @@
 
 ECO_THREADS  := 4
 ECO_OPENROAD  = openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
-ECO_BASE     ?= build/cluster/6_final.odb
+ECO_BASE     := build/cluster/6_final.odb
 ECO_SDC       = eco/cluster_eco.sdc eco/cluster_eco_ports.sdc constraints/cluster.sdc
 
 .PHONY: eco eco-edit eco-route eco-final eco-gds eco-signoff eco-checks eco-check-flat-timing eco-check-skew \
@@ -135,14 +135,15 @@ eco-pin-paths: build/eco/6_final.odb build/eco/6_final.spef $(ECO_BASE)
 	cat build/eco/pin_paths.rpt
 
 eco-check-pins: build/eco/6_final.odb build/eco/3_routed_nets.txt $(ECO_BASE)
-	CHECK_BASE=$(ECO_BASE) CHECK_DB=$< CHECK_ROUTED=build/eco/3_routed_nets.txt $(ECO_OPENROAD) -log build/eco/check_pins.log eco/check_eco_pins.tcl
+	CHECK_BASE=$(ECO_BASE) CHECK_DB=$< CHECK_ROUTED=build/eco/3_routed_nets.txt \
+	  $(ECO_OPENROAD) -log build/eco/check_pins.log eco/check_eco_pins.tcl
 
 # The check must fail on a copy with one egress pin back at the middle, two pins swapped and
 # the wire of a net beside them gone.
 eco-check-pins-bad: build/eco/6_final.odb build/eco/3_routed_nets.txt $(ECO_BASE)
 	CHECK_DB=$< CHECK_OUTPUT=build/eco/pins_bad.odb $(ECO_OPENROAD) tests/cases/eco_pins_bad.tcl
-	! CHECK_BASE=$(ECO_BASE) CHECK_DB=build/eco/pins_bad.odb CHECK_ROUTED=build/eco/3_routed_nets.txt $(ECO_OPENROAD) -log build/eco/check_pins_bad.log \
-	  eco/check_eco_pins.tcl
+	! CHECK_BASE=$(ECO_BASE) CHECK_DB=build/eco/pins_bad.odb CHECK_ROUTED=build/eco/3_routed_nets.txt \
+	  $(ECO_OPENROAD) -log build/eco/check_pins_bad.log eco/check_eco_pins.tcl
 	grep -q '^FAIL  north_third  1 pins' build/eco/check_pins_bad.log
 	grep -q '^FAIL  order' build/eco/check_pins_bad.log
 	grep -q '^FAIL  other_wires  1 other nets' build/eco/check_pins_bad.log
