@@ -61,11 +61,12 @@ bench:
 # ----------------------------------------------------------------------------
 # Sign-off of every level, tile first, then the ECO revision, then the project's own scripts
 # ----------------------------------------------------------------------------
+# The scripts run on with -k, so that a miss of the base does not leave the ECO's unrun.
 signoff: tile cluster-gds eco-gds
 	signoff run signoff/tile.toml -j $(THREADS) --out build/signoff/tile
 	signoff run signoff/cluster.toml -j $(THREADS) --out build/signoff/cluster
 	signoff run signoff/cluster_eco.toml -j $(THREADS) --out build/signoff/cluster_eco
-	$(MAKE) scan-sim-tile scan-sim-cluster cluster-checks eco-checks
+	$(MAKE) -k scan-sim-tile scan-sim-cluster cluster-checks eco-checks
 
 # ----------------------------------------------------------------------------
 # Layout pictures, committed under doc/images
