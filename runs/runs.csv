@@ -27,3 +27,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 32,2026-12-21,cluster,eco,-234.9,-670.3,-18.0,,184,,,two ECO rounds on run 29 with every other net frozen: 157 buffers without loads removed and 3 clock relays; then 13 delay stages and 767 hold and 34 slew buffers; flat skew 97.2 and 98.4 ps at SS and 73.2 and 81.4 ps at FF; setup on scan inputs into u_tile_0_3 -234.9 ps; 23 pins over 320 ps; routing check 184 markers against frozen nets; not in the chain
 33,2026-12-21,tile,eco,5.4,0.0,4.3,,0,37507,4985.7,ECO on run 13 by threshold swaps only (4 cells) and BUFx6f buffers on the 3 unbuffered scan inputs; 6 nets routed among 37498 frozen; wires of nets beside the swaps held over the incremental global route (33a without that: 2 corner-spacing markers); sign-off PASS (28 checks); in the chain
 34,2026-12-21,cluster,final,38.2,0.0,-11.1,,0,16213,2489.5,run 29's routed top with 121 threshold swaps chosen on both levels flat (slew drivers; clock branches to an 85 ps window at SS and FF; cells on paths under 40 ps of setup slack); no wire changed; flat skew 84.5 and 85.8 ps at SS and 76.2 and 85.0 ps at FF; hold -11.1 ps at FF on 28 endpoints; 38 pins over 320 ps; sign-off OPEN (27 pass; slack and electrical open); gatesim 24/24; DRC and routing clean; in the chain
+35,2026-12-21,cluster,eco,34.5,0.0,-11.1,,0,16213,2489.5,ECO revision on run 34: 67 m_axis pins moved 38.736 um north to the north third of the east edge by query; stream ports at 647 and 588 ps; no cell added or moved (pin paths 71.7 ps and 323.5 ps of slack at SS at the ECO budgets); egress nets routed among 16721 frozen nets (2 corner-spacing markers found by sign-off routing check in 35a; the 2 pairs routed again in 35b; clean); equivalence to run 34 netlist passes; sign-off FAIL (27 pass) on the base's hold and slew misses and on a missing record row only
