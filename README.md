@@ -32,7 +32,7 @@ figures come from run 36: the top rebuilt from its scan database (run 28's
 placement) through the tree, routing, threshold swaps, fill and GDS by the
 flow of commit `47d487a` against run 33's tile, with `signoff run --record`
 and the project's scripts on it. The ECO revision's figures come from run 37,
-the ECO script of commit «ECO_COMMIT» on run 36. No single `make signoff` from
+the ECO script of commit `6d2e90b` on run 36. No single `make signoff` from
 an empty build folder has been run: each level was rebuilt stage by stage from
 the stage that changed. The bench figures come from `signoff run --only
 bench`. Timing through the SRAMs rests on their typical-only views and is an
@@ -51,7 +51,7 @@ estimate.
 | Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck); routing check clean | run 33, tile sign-off |
 | Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | both pass | run 33, tile sign-off |
 | Cluster top cells | about 12,000 (plan) | 9,882 synthesized, 17,983 routed (6,040 logic, 3,209 scan, 638 clock tree, 5,564 hold, 1,941 long-wire and slew repair, 278 port buffers, 313 tie cells; no dummy loads, no buffer without loads; `make cell-census`) | run 36 |
-| Cluster DRC and LVS | clean | «BASE_DRC» | run 36, cluster sign-off |
+| Cluster DRC and LVS | clean | clean (258 rules of the kit's deck; LVS traces metal to the cell pins, as the kit has no deck); routing check clean | run 36, cluster sign-off |
 | Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 29 placement, kept by run 36 |
 | SLVT share | at most 28% | 3.8% in the tile, 0.5% in the top, 3.7% flat (318,039 cells) | runs 33, 36 (`make check-vt-share`) |
 | Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`, run 33); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | runs 33, 36 |
@@ -60,8 +60,8 @@ estimate.
 | Cluster slew | 320 ps, the cells' Liberty limit | 12 pins over at SS (10 at TT, 36 at FF), worst 324.1 ps at SS and 332.4 ps at FF, all on one net of 116 loads in the egress (open; run 34 had 38 pins and 469 ps) | run 36, cluster sign-off |
 | Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | met, the scan ports' own 20% budgets too | run 36, cluster sign-off |
 | Cluster timing, SS and FF | slack >= 0 | sign-off: setup +36.9 ps at SS, hold -15.8 ps at FF on 4 endpoints, scan inputs into `u_tile_0_0` and `u_tile_1_0` (open); flat: setup -31.9 ps at SS on `scan_in[35]` into `u_tile_0_3` (open), hold -12.5 ps on scan_in[9] and scan_in[49] (tns -24.6 ps; run 34: -11.1 ps, tns -261.0 ps) at FF | run 36 |
-| IR drop, 3% per rail | tile 1.5%, cluster 1.5% | VDD: tile 0.47% + cluster «IRVDD» ; VSS: tile 0.51% + cluster «IRVSS» | runs 33, 36, sign-off `ir` |
-| Sign-off | SIGNOFF PASS at every level | tile (run 33): SIGNOFF PASS, 28 checks; cluster (run 36): «BASE_VERDICT» | tile and cluster sign-off |
+| IR drop, 3% per rail | tile 1.5%, cluster 1.5% | VDD: tile 0.47% + cluster 0.98% = 1.45%; VSS: tile 0.51% + cluster 1.11% = 1.62% | runs 33, 36, sign-off `ir` |
+| Sign-off | SIGNOFF PASS at every level | tile (run 33): SIGNOFF PASS, 28 checks; cluster (run 36): SIGNOFF OPEN, 27 checks pass, slack (hold at FF) and electrical (slew) open, each with its pending row | tile and cluster sign-off |
 
 The ECO revision (section 8 of the specification) moves the 67 `m_axis_*`
 pins to the north third of the east edge and raises the ingress and egress
@@ -74,7 +74,7 @@ below.
 | `m_axis_*` output delay | 470 ps | 588 ps |
 | `m_axis_*` pins | east edge, M4, 116.16 to 154.20 um (middle third) | east edge, M4, 154.90 to 192.94 um (north third), same order and pitch |
 | Cells added or moved | | none added, resized or moved (at most 359); 67 egress nets and the pairs of the routing check routed again |
-| Sign-off | «BASE_VERDICT_SHORT» | «ECO_VERDICT» |
+| Sign-off | SIGNOFF OPEN: 27 checks pass; slack and electrical open | partial run: equivalence with the base, frozen, routing, clocks and levels pass; slack and electrical open on the base's own misses; DRC, LVS and the other checks were not run on this base (run 35 ran the full sign-off of the same script on run 34, failing only on that base's misses) |
 
 ## Status
 
