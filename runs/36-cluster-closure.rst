@@ -147,8 +147,8 @@ Top cells, routed                  16,213                    17,983
 Dummy loads, buffers without loads 279, 19                   0, 0
 Hold buffers                       4,248                     5,564
 Long-wire and slew repair buffers  1,192                     1,941
-DRC, LVS, routing check            clean                     «DRC»
-Sign-off verdict                   OPEN (27 pass)            «VERDICT»
+DRC, LVS, routing check            clean                     clean
+Sign-off verdict                   OPEN (27 pass)            OPEN (27 pass)
 =================================  ========================  ========================
 
 The long-wire buffering took the slew misses from long wires to a single
