@@ -92,11 +92,15 @@ views`).
 
 Open, each with its figure in `signoff/pending`. The cluster misses hold at
 FF by 15.8 ps on four scan inputs of the two tiles of column 0, whose delay
-buffers at the tile boundary stopped early on a pessimistic setup estimate, and slew at one
-egress net of 116 loads by 4 ps at SS and 12 ps at FF. Flat timing misses
+buffers at the tile boundary stopped early on a pessimistic setup estimate,
+and slew at one egress net of 116 loads by 4 ps at SS and 12 ps at FF. Flat timing misses
 setup by 31.9 ps at SS on `scan_in[35]` into `u_tile_0_3` in the functional
-mode. Each class has had three recorded attempts (runs 32, 34 and 36). The
-design is not signed off at the cluster level, so release 1.0 is not stated.
+mode, a path that run 34 passed and that the root balance of run 36 moved
+against the scan port's budget. Hold and slew have each had three recorded
+attempts (runs 32, 34 and 36). The design is not signed off at the cluster
+level. Release 1.0 is not stated: `signoff run --release` was not run, the
+ECO revision on the current base had a partial sign-off only, and no single
+`make signoff` from an empty build folder has been run.
 
 How the cluster was closed this far: the tree stage adds no dummy loads,
 feeds far clock buffers through repeaters and balances the roots to the
