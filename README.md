@@ -161,7 +161,7 @@ built-in `read_slang`, Verilator 5, Icarus Verilog, KLayout, and, for
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: benches, coverage and mutants at both levels, the tile flow through placement with its checks, and the early sign-off of both levels, two parts at a time within 15 threads (24 min 44 s on a loaded machine) |
+| `make ci` | The test command, run by `.ci/run`: benches, coverage and mutants at both levels, the tile flow through placement with its checks, and the early sign-off of both levels, two parts at a time within 15 threads (20 min 47 s for `.ci/run` from a clean clone of commit `7d44e1c`, with other runs on the machine) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make model` | The Murphi models (outside CI) |
 | `make synth`, `make place` | Synthesis and placement of both levels |
