@@ -86,5 +86,16 @@ The moved egress nets hold 2,884.0 um of wire (48.2 um the longest), against
 DRC, LVS, the gate-level runs, power, IR drop and the bench were not run on
 this revision; run 35 ran the full sign-off of the same script on run 34's
 base, where the only failures were the base's own misses and the missing
-record row. The project's scripts (``make eco-checks``) were not run on this
-revision either.
+record row.
+
+Of the project's scripts, ``make eco-check-skew eco-check-flat-timing
+eco-check-pins eco-check-vt-share eco-scan-sim`` were run on this revision.
+Skew passes (84.5 and 83.4 ps at SS, 76.8 ps on ``ring_clk`` at FF), the
+SLVT share passes (0.5% of the top, 3.7% flat), all 80 chains shift, and the
+pin check passes (67 pins in the north third, on M4, in the base's order and
+pitch, no other pin changed). Flat timing in the functional mode gives the
+base's figures, setup -31.9 ps at SS and hold -12.5 ps at FF, so it fails as
+the base does. Its shift-mode half had not ended when the session's
+figures were taken and is not reported. The channel and reset checks were
+not run on this revision; the ECO changes neither the placement of the tiles
+nor the RTL.
