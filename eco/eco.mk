@@ -41,10 +41,10 @@ build/eco/1_pins.odb build/eco/2_edit.odb build/eco/2_open_nets.txt &: $(call sr
 ECO_MARKERS ?= eco/cluster_eco_markers.txt
 
 build/eco/3_route.odb build/eco/3_routed_nets.txt &: $(call src,build/eco/2_edit.odb build/eco/2_open_nets.txt \
-                       eco/cluster_eco_route.tcl $(ECO_MARKERS) flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl)
+                       flow/scripts/route_attempts.tcl $(ECO_MARKERS) flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl)
 	ECO_OUTPUT=build/eco ECO_THREADS=$(ECO_THREADS) ECO_MARKERS=$(ECO_MARKERS) \
 	  FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 FLOW_ECO_HALO=-1 \
-	  tclsh eco/cluster_eco_route.tcl > build/eco/3_route.log 2>&1 || (tail -20 build/eco/3_route.log; exit 1)
+	  tclsh flow/scripts/route_attempts.tcl > build/eco/3_route.log 2>&1 || (tail -20 build/eco/3_route.log; exit 1)
 
 # ============================================================================
 # Final database and views

@@ -138,7 +138,37 @@ build/cluster/6_vt.odb: $(call src,build/cluster/6_route.odb build/cluster/6_vt_
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ VT_SWAPS=build/cluster/6_vt_swaps.txt \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_vt.log flow/scripts/cluster_vt_apply.tcl
 
-build/cluster/6_final.odb build/cluster/6_final.v build/cluster/6_final.def build/cluster/6_final.spef &: $(call src,build/cluster/6_vt.odb \
+# The last misses, fixed by ECO on the routed top (run 38): the far scan inputs' repeater chains
+# rebuilt along the channels (slow corner), then nets with a load near the slew limit split by
+# location and port paths short of hold given delay buffers (fast corner); each session loads
+# one corner and reads the SPEF ahead of the SDC, as sign-off does.
+# Only the nets that the edits touched are routed, among frozen ones, as the ECO revision's are;
+# CLUSTER_FIX_MARKERS lists corner-spacing pairs that sign-off's routing check names on a route.
+CLUSTER_FIX_MARKERS ?= flow/cluster_fix_markers.txt
+
+build/cluster/fix/1_ports.odb build/cluster/fix/1_ports.rpt &: $(call src,build/cluster/6_vt.odb build/cluster/6_vt_before.spef \
+                          flow/scripts/cluster_fix_ports.tcl flow/scripts/libraries.tcl constraints/cluster.sdc \
+                          $(CLUSTER_TILE_VIEWS)/tile_slow.lib)
+	@mkdir -p build/cluster/fix
+	FLOW_CORNERS=slow FLOW_INPUT=build/cluster/6_vt.odb FLOW_SPEF=build/cluster/6_vt_before.spef FLOW_SDC=constraints/cluster.sdc \
+	  FIX_OUTPUT=build/cluster/fix $(CLUSTER_LIBRARIES) \
+	  $(CLUSTER_OPENROAD) -log build/cluster/fix/1_ports.log flow/scripts/cluster_fix_ports.tcl
+
+build/cluster/fix/2_edit.odb build/cluster/fix/2_open_nets.txt build/cluster/fix/2_edits.rpt &: $(call src,build/cluster/fix/1_ports.odb \
+                          build/cluster/6_vt_before.spef flow/scripts/cluster_fix.tcl flow/scripts/libraries.tcl \
+                          constraints/cluster.sdc $(CLUSTER_TILE_VIEWS)/tile_fast.lib)
+	@mkdir -p build/cluster/fix
+	FLOW_CORNERS=fast FLOW_INPUT=build/cluster/fix/1_ports.odb FLOW_SPEF=build/cluster/6_vt_before.spef FLOW_SDC=constraints/cluster.sdc \
+	  FIX_OUTPUT=build/cluster/fix $(CLUSTER_LIBRARIES) \
+	  $(CLUSTER_OPENROAD) -log build/cluster/fix/2_edit.log flow/scripts/cluster_fix.tcl
+
+build/cluster/fix/3_route.odb build/cluster/fix/3_routed_nets.txt &: $(call src,build/cluster/fix/2_edit.odb build/cluster/fix/2_open_nets.txt \
+                          flow/scripts/route_attempts.tcl $(CLUSTER_FIX_MARKERS) flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl)
+	ECO_OUTPUT=build/cluster/fix ECO_THREADS=$(CLUSTER_THREADS) ECO_MARKERS=$(CLUSTER_FIX_MARKERS) \
+	  FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 FLOW_ECO_HALO=-1 \
+	  tclsh flow/scripts/route_attempts.tcl > build/cluster/fix/3_route.log 2>&1 || (tail -20 build/cluster/fix/3_route.log; exit 1)
+
+build/cluster/6_final.odb build/cluster/6_final.v build/cluster/6_final.def build/cluster/6_final.spef &: $(call src,build/cluster/fix/3_route.odb \
                           flow/scripts/cluster_final.tcl constraints/cluster.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=build/cluster/6_final.odb FLOW_SDC=constraints/cluster.sdc $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_final.log flow/scripts/cluster_final.tcl

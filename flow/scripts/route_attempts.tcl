@@ -1,5 +1,5 @@
 # ============================================================================
-# cluster_eco_route.tcl : detailed route of the ECO's nets, frozen neighbours
+# route_attempts.tcl : detailed route of an ECO's nets, frozen neighbours
 # ============================================================================
 
 # Each attempt is one session of the base's flow/scripts/eco_route.tcl: every routed net but the
