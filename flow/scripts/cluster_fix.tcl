@@ -12,10 +12,11 @@
 # - a net with a load over the slew limit less FIX_SLEW_MARGIN is split by location into
 #   groups of at most FIX_GROUP loads, each behind a buffer of its own at the group's centre
 #   (run 36: u_egress/net2281, 116 loads, 332 ps at FF under a BUFx10);
-# - an endpoint under FIX_HOLD_MARGIN of hold slack whose worst path starts at an input port
-#   gets delay buffers in front of its pin, one at a time, until it has the margin. Port paths
-#   into the tiles cannot be slowed at their start, since the tiles are frozen, and their setup
-#   has most of a period to spare (scan_in[0]: +651 ps at the slow corner in the flow).
+# - an endpoint under FIX_HOLD_MARGIN of hold slack whose worst path starts at an input port,
+#   or which a clock of 5 ns or more captures, gets delay buffers in front of its pin, one at a
+#   time, until it has the margin. Port paths into the tiles cannot be slowed at their start,
+#   since the tiles are frozen, and their setup has most of a period to spare (scan_in[0]:
+#   +651 ps at the slow corner in the flow).
 # Every other cell stays where it is; new cells are legalized with the rest locked, and only
 # the nets that the edits touched lose their wires; they and the nets that the port chains left
 # unrouted (cluster_fix_ports.tcl) are listed for the route. Nothing is routed here.
@@ -93,7 +94,8 @@ proc pin_slew {pin} {
 }
 
 proc pin_location {pin} {
-  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} { error "fix: no instance pin for [get_full_name $pin]" }
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
@@ -172,14 +174,28 @@ foreach entry $split_nets {
 # Hold: delay buffers in front of port-path endpoints
 # ============================================================================
 
+# An endpoint is padded where its worst path starts at a port, or where it is captured by a
+# clock of FIX_HOLD_SLOW_PERIOD (ps) or more, whose setup a few tens of ps cannot touch (the
+# ring clock's 10 ns: the tiles' ring resets, run 38). Other register paths are listed only.
+# Such an endpoint on a tile's pin takes FIX_HOLD_SLOW_MARGIN: the route of the port chains
+# along the channel between the tile rows took 13 ps from the ring resets of u_tile_0_1 and
+# u_tile_1_1, whose clock trunks run there (run 38b).
+set slow_period [expr {[info exists ::env(FIX_HOLD_SLOW_PERIOD)] ? $::env(FIX_HOLD_SLOW_PERIOD) : 5000.0}]
+set slow_margin [expr {[info exists ::env(FIX_HOLD_SLOW_MARGIN)] ? $::env(FIX_HOLD_SLOW_MARGIN) : 25.0}]
 proc hold_short {margin} {
+  global slow_period slow_margin
   set short {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                  -slack_max [expr {max($margin, $slow_margin)}]] {
     set start [get_property $path startpoint]
     set end   [get_property $path endpoint]
     set name  [get_full_name $start]
     set port  [expr {[llength [get_ports -quiet $name]] > 0 && [llength [get_pins -quiet $name]] == 0}]
-    lappend short [list [get_full_name $end] [get_property $path slack] $port $name]
+    set clock [get_property $path endpoint_clock]
+    set slow  [expr {$clock ne "" && [get_property $clock period] >= $slow_period}]
+    set tile  [[[[sta::sta_to_db_pin [get_pins [get_full_name $end]]] getInst] getMaster] isBlock]
+    if {[get_property $path slack] >= ($slow && $tile ? $slow_margin : $margin)} continue
+    lappend short [list [get_full_name $end] [get_property $path slack] [expr {$port || $slow}] $name]
   }
   return $short
 }
@@ -190,7 +206,7 @@ for {set round 1} {1} {incr round} {
   foreach entry $short {
     lassign $entry end slack from_port start
     if {!$from_port} {
-      # A register path under the margin still meets hold; it is listed once.
+      # A register path of the fast clock under the margin is listed once, and left as it is.
       if {$round == 1} {
         note [format "hold: %s %.1f ps from %s, a register path: left as it is" $end $slack $start]
       }
@@ -204,17 +220,16 @@ for {set round 1} {1} {incr round} {
     lassign $entry end slack from_port start
     incr fix_index
     set pin [get_pins $end]
-    set iterm [$block findITerm $end]
-    set box [$iterm getBBox]
-    # The buffer goes beside the endpoint's pin; legalization finds it a site.
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    # The buffer goes beside the net's driver, or beside the endpoint's pin where a port drives
+    # it; legalization finds it a site.
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] == 1} {
       set location [pin_location $driver]
     } else {
-      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      set location [pin_location $pin]
     }
     set buffer fix_hold_$fix_index
-    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
       -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
       -buffer_name $buffer -net_name fix_hold_net_$fix_index
     note [format "hold round %d: %s %.1f ps from %s: %s added" $round $end $slack $start $buffer]
