@@ -139,19 +139,22 @@ build/cluster/6_vt.odb: $(call src,build/cluster/6_route.odb build/cluster/6_vt_
 	  $(CLUSTER_OPENROAD) -log build/cluster/6_vt.log flow/scripts/cluster_vt_apply.tcl
 
 # The last misses, fixed by ECO on the routed top (run 38): the far scan inputs' repeater chains
-# rebuilt along the channels (slow corner), then nets with a load near the slew limit split by
-# location and port paths short of hold given delay buffers (fast corner); each session loads
-# one corner and reads the SPEF ahead of the SDC, as sign-off does.
+# rebuilt along the channels (slow corner; off, see CLUSTER_FIX_PORTS), then nets with a load
+# near the slew limit split by location and port paths short of hold given delay buffers (fast
+# corner); each session loads one corner and reads the SPEF ahead of the SDC, as sign-off does.
 # Only the nets that the edits touched are routed, among frozen ones, as the ECO revision's are;
 # CLUSTER_FIX_MARKERS lists corner-spacing pairs that sign-off's routing check names on a route.
 CLUSTER_FIX_MARKERS ?= flow/cluster_fix_markers.txt
+# The port chains' rebuild is off: along the channel between the tile rows it slowed the top's
+# clock trunk and broke the flat skew (run 38c).
+CLUSTER_FIX_PORTS    := 0
 
 build/cluster/fix/1_ports.odb build/cluster/fix/1_ports.rpt &: $(call src,build/cluster/6_vt.odb build/cluster/6_vt_before.spef \
                           flow/scripts/cluster_fix_ports.tcl flow/scripts/libraries.tcl constraints/cluster.sdc \
                           $(CLUSTER_TILE_VIEWS)/tile_slow.lib)
 	@mkdir -p build/cluster/fix
 	FLOW_CORNERS=slow FLOW_INPUT=build/cluster/6_vt.odb FLOW_SPEF=build/cluster/6_vt_before.spef FLOW_SDC=constraints/cluster.sdc \
-	  FIX_OUTPUT=build/cluster/fix $(CLUSTER_LIBRARIES) \
+	  FIX_OUTPUT=build/cluster/fix FIX_PORTS=$(CLUSTER_FIX_PORTS) $(CLUSTER_LIBRARIES) \
 	  $(CLUSTER_OPENROAD) -log build/cluster/fix/1_ports.log flow/scripts/cluster_fix_ports.tcl
 
 build/cluster/fix/2_edit.odb build/cluster/fix/2_open_nets.txt build/cluster/fix/2_edits.rpt &: $(call src,build/cluster/fix/1_ports.odb \

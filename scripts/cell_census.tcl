@@ -70,6 +70,9 @@ proc cell_kind {name master type inst} {
   if {[regexp {^\w+_delay_?\d+$} $leaf]} { return clock }
   if {[regexp {^(boundary_)?hold_?\d+$} $leaf]} { return hold }
   if {[regexp {^(wire|place|load_slew|max_length|rebuffer|split)\d+$} $leaf]} { return repair }
+  # the fix stage after routing (flow/scripts/cluster_fix_ports.tcl, cluster_fix.tcl)
+  if {[regexp {^fix_hold_\d+$} $leaf]} { return hold }
+  if {[regexp {^fix_(port|split)_\d+_?\d*$} $leaf]} { return repair }
   if {[regexp {^(input|output)\d+$} $leaf]} { return port }
   return other
 }

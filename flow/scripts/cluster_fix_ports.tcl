@@ -32,6 +32,20 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set output $::env(FIX_OUTPUT)
 file mkdir $output
+
+# FIX_PORTS = 0 leaves every chain as it is. Run 38c rebuilt twelve chains along the channel
+# between the tile rows, where the clock trunk of the top's registers runs: its coupling took
+# the trunk buffer wire3397 from 37 to 68 ps at SS, and the flat skew across the cluster from
+# 84.5 to 106.0 ps (limit 100 ps), though the flat setup passed (+8.6 ps). The chains need a
+# route of their own away from the trunks (the strips north and south of the tile rows) before
+# the step is used again.
+if {[info exists ::env(FIX_PORTS)] && !$::env(FIX_PORTS)} {
+  set report [open $output/1_ports.rpt w]
+  puts $report "no chain rebuilt (FIX_PORTS = 0)"
+  close $report
+  write_db $output/1_ports.odb
+  exit
+}
 set slack_bound [expr {[info exists ::env(FIX_PORT_SLACK)] ? $::env(FIX_PORT_SLACK) : 150.0}]
 set reach       [expr {[info exists ::env(FIX_PORT_REACH)] ? $::env(FIX_PORT_REACH) : 300.0}]
 set step        [expr {[info exists ::env(FIX_PORT_STEP)] ? $::env(FIX_PORT_STEP) : 75.0}]

@@ -32,6 +32,19 @@ set reopen {}
 set routed ""
 set log [open $output/3_route_attempts.rpt w]
 puts $log [format "%-8s %-6s %-8s %-8s %s" attempt nets markers reopened result]
+
+# The attempts' route is kept with a key of the edit that it routed (the database and the open
+# nets). When only the marker pairs below change, the same edit's route is taken again as it
+# was, and only the pairs are routed.
+set key [exec sha256sum $output/2_edit.odb $output/2_open_nets.txt]
+set key [join [lmap {sum name} $key { set sum }] " "]
+if {[file exists $output/3_attempts.key] && [file exists $output/3_attempts.odb] &&
+    [string trim [exec cat $output/3_attempts.key]] eq $key} {
+  set routed $output/3_attempts.odb
+  set open_names [read_names $output/3_attempts_nets.txt]
+  puts $log [format "%-8s %-6d %-8s %-8s %s" kept [llength $open_names] - - "the same edit's route"]
+  set attempts 0
+}
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   set result $output/3_route$attempt.odb
   file delete -force $result
@@ -71,6 +84,11 @@ if {$routed eq ""} {
   close $log
   error "eco_route: markers remain after $attempts attempts"
 }
+if {$routed ne "$output/3_attempts.odb"} {
+  file copy -force $routed $output/3_attempts.odb
+  write_names $output/3_attempts_nets.txt $open_names
+  write_names $output/3_attempts.key [list $key]
+}
 
 # The router does not hold its wires to corner spacing against frozen nets (runs 31 and 35), and
 # only sign-off's routing check sees those markers. ECO_MARKERS lists the pairs that it named on
@@ -91,6 +109,9 @@ if {[llength $pairs]} {
   write_names $output/3_reopen.txt [lsort -unique [lmap pair $pairs { lindex $pair 1 }]]
   set ::env(ECO_ROUTE_IN)     $routed
   set ::env(ECO_ROUTE_OUT)    $result
+  set ::env(ECO_ROUTE_OPEN)   $output/3_open.txt
+  set ::env(ECO_ROUTE_REOPEN) $output/3_reopen.txt
+  set ::env(ECO_ROUTE_NETS)   $output/3_marker_nets.txt
   set ::env(ECO_ROUTE_DRC)    $output/3_route_markers.drc
   set ::env(ECO_ROUTE_PASSES) ""
   exec openroad -no_init -no_splash -exit -threads $threads -log $output/3_route_markers.log \

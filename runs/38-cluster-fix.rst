@@ -1,0 +1,121 @@
+.. ============================================================================
+.. 38-cluster-fix.rst : the last cluster misses, fixed by a scripted ECO stage
+.. ============================================================================
+
+=====================================================================
+Run 38: hold, slew and flat setup of the cluster, fixed after routing
+=====================================================================
+
+1 Cause
+=======
+
+Run 36 left three classes open: hold at FF on four port paths into the tiles
+of column 0 (-15.8 ps at ``scan_in[9]``), slew at SS and FF on one egress net
+of 116 loads (332.4 ps at FF against 320 ps), and the flat timing of both
+levels at SS (-31.9 ps on ``scan_in[35]``).
+
+**Hold.** The flow read its constraints before its parasitics. The SDC picks
+each port budget's reference register (the one nearest the mean clock
+arrival, ``at_mean_arrival`` of the sign-off's SDC helpers) when it is read,
+on the parasitics loaded by then, and with both corners loaded. Run 36's
+routed top, read in one session of the fast corner with the SPEF ahead of
+the SDC, gives sign-off's figures to the tenth of a picosecond; read the
+flow's way, it gives others:
+
+=====================  =============  ==========================  ==========
+Endpoint               Flow's order   Fast corner, SPEF then SDC  Sign-off
+=====================  =============  ==========================  ==========
+``scan_in[9]``         +9.2 ps        -15.8 ps                    -15.8 ps
+``scan_in[49]``        +11.3 ps       -13.7 ps                    -13.7 ps
+``scan_in[0]``         -11.7 ps       -1.7 ps                     -1.7 ps
+``scan_in[4]``         -10.2 ps       -0.3 ps                     -0.3 ps
+=====================  =============  ==========================  ==========
+
+The reference of ``ring_clk`` at FF was a register at 343.6 ps in the flow
+and one at 318.5 ps in sign-off. This is also the "estimate error" that
+stopped run 36's boundary padding (-47.1 ps estimated, +36.9 ps signed off):
+every stage of the flow before this one picks its port references on the
+estimate it has when the SDC is read.
+
+**Slew.** Two egress nets of 116 loads each (``u_egress/net2281`` and
+``u_egress/net2537``), each under a BUFx10 in SLVT, reached 332.4 and
+329.3 ps at FF: loads spread over 20 um x 28 um at the east edge behind
+one driver.
+
+**Flat setup.** The scan inputs that run to the far tiles took 1.0 to
+1.35 ps a micron at SS (``scan_in[35]``: 541.7 ps over 535 um; placement's
+repair had strung them over the tiles, where no repeater can stand, with
+150 um spans on one BUFx16f). In the flat view the port budget counts from
+the mean clock arrival over every register, the tiles' included, about
+100 ps later than the top's registers alone, so the path that sign-off's
+hierarchical view passed at +73.2 ps missed by 31.9 ps flat.
+
+2 Changes
+=========
+
+A scripted stage between the threshold swaps and the final stage
+(``build/cluster/fix``, in ``flow/cluster.mk``), each session loading one
+corner and reading the SPEF ahead of the SDC, as sign-off does:
+
+* ``flow/scripts/cluster_fix_ports.tcl`` (slow corner): an input port whose
+  only load, behind single-load buffers, is one tile pin, under 150 ps of
+  setup and over 300 um away, loses its chain; a new one runs along the
+  channel between the tile rows (y 115.8 um) and up the channel west of the
+  tile, a BUFx12f every 75 um. Twelve ports: 115 buffers removed, 106
+  repeaters added, the largest legalization move 6.3 um; setup on placement
+  estimates rose by 75 to 150 ps. This step is now off
+  (``CLUSTER_FIX_PORTS := 0``), for the reason given under trial 38c.
+* ``flow/scripts/cluster_fix.tcl`` (fast corner): nets with a load over
+  300 ps of slew are split by location (k-means) into groups of at most 40
+  loads behind a BUFx6f each (two nets, six buffers); endpoints under 10 ps
+  of hold whose path starts at a port, or which a clock of 5 ns or more
+  captures, get BUFx2 delay buffers in front of the pin one at a time, with
+  25 ps of margin at a tile's pin on such a clock.
+* ``flow/scripts/route_attempts.tcl`` (the ECO revision's router loop, moved
+  from ``eco/``): the touched nets are routed among frozen ones; nets named
+  by the router's markers join the next attempt; the pairs that sign-off's
+  routing check names (``flow/cluster_fix_markers.txt``) are routed once
+  more, each fix net with its frozen neighbour. The attempts' route is kept
+  with a key of the edit it routed, so that new pairs alone reroute only the
+  pairs.
+
+3 Trials
+========
+
+=====  =============================================  ====================================================
+Trial  Edits                                          Result
+=====  =============================================  ====================================================
+38a    splits and port hold padding (21 cells)        route clean in 2 attempts (33 nets); sign-off slack
+                                                      and electrical pass: setup +33.2 ps, hold +2.3 ps
+38b    38a with the 12 port chains rebuilt            route clean in 2 attempts (155 nets, 4 frozen nets
+                                                      reopened); electrical passes; hold -3.8 and -3.0 ps
+                                                      at FF on the ring resets of ``u_tile_1_1`` and
+                                                      ``u_tile_0_1`` (+9.2 ps before the route); flat
+                                                      setup at SS +8.6 ps (pass); flat hold at FF
+                                                      -12.9 ps on the same resets
+38c    38b with padding on the 10 ns ring clock       35 cells beside the chains, route clean in 2
+                                                      attempts (179 nets); full sign-off: every check
+                                                      that ended passed (slack +39.2 ps setup, +11.2 ps
+                                                      hold; electrical, clocks, LVS, IR, gate-level
+                                                      runs) but routing: 28 corner-spacing markers on
+                                                      M2, M3 and M4, each between a net of the fix and
+                                                      a frozen net (DRC was stopped unfinished); flat
+                                                      setup +8.6 ps at SS and hold +4.3 ps at FF
+                                                      (pass); flat skew on ``clk`` at SS 106.0 ps
+                                                      against 100 (fail; run 36: 84.5 ps)
+38d    38c's 28 pairs routed again                    stopped: the chains were taken out (below)
+38e    38c without the port chains                    see section 4
+=====  =============================================  ====================================================
+
+The chains of 38c ran along the channel between the tile rows, where the
+trunk of the top's register tree runs from the west clock pin. Their coupling
+raised the trunk's load and slew: ``wire3397`` drove 16.1 fF in 68.2 ps at SS
+where run 36 read 13.0 fF in 37.2 ps, and the top's register tree
+(``clkbuf_0_clk``) was clocked 39.7 ps later, while the tiles' trunks, which
+leave the root by other buffers, kept their time. The top's registers then
+lay 20 to 43 ps later against the tiles', and the flat skew on ``clk`` rose
+from 84.5 to 106.0 ps (2,945 top flops 738.1 to 828.5 ps, 37,480 tile flops
+722.5 to 808.9 ps). The same coupling took the 13 ps from the ring resets of
+38b. The chains need a route of their own, in the strips north and south of
+the tile rows, away from every trunk; until then the step is off, and the
+flat setup miss on ``scan_in[35]`` stands.
