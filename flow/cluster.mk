@@ -148,6 +148,14 @@ CLUSTER_FIX_MARKERS ?= flow/cluster_fix_markers.txt
 # The port chains' rebuild is off: along the channel between the tile rows it slowed the top's
 # clock trunk and broke the flat skew (run 38c).
 CLUSTER_FIX_PORTS    := 0
+# Routed nets within this reach (um) of the fix's nets stay regular nets for the router, which
+# holds its wires to corner spacing only against those. Every other net is frozen (-1), as for
+# the ECO revision; sign-off's routing check then found 28 corner-spacing markers after run
+# 38c's route and 25 after 38e's, where the pairs' second route made new ones against their own
+# frozen neighbours. A reach of 0.2 um (run 38f) left 1,252 nets beside 57 open ones to the
+# router, whose first pass took 11 minutes with 255 markers and its second over 10; it was
+# stopped for time.
+CLUSTER_FIX_HALO     := -1
 
 build/cluster/fix/1_ports.odb build/cluster/fix/1_ports.rpt &: $(call src,build/cluster/6_vt.odb build/cluster/6_vt_before.spef \
                           flow/scripts/cluster_fix_ports.tcl flow/scripts/libraries.tcl constraints/cluster.sdc \
@@ -168,7 +176,7 @@ build/cluster/fix/2_edit.odb build/cluster/fix/2_open_nets.txt build/cluster/fix
 build/cluster/fix/3_route.odb build/cluster/fix/3_routed_nets.txt &: $(call src,build/cluster/fix/2_edit.odb build/cluster/fix/2_open_nets.txt \
                           flow/scripts/route_attempts.tcl $(CLUSTER_FIX_MARKERS) flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl)
 	ECO_OUTPUT=build/cluster/fix ECO_THREADS=$(CLUSTER_THREADS) ECO_MARKERS=$(CLUSTER_FIX_MARKERS) \
-	  FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 FLOW_ECO_HALO=-1 \
+	  FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 FLOW_ECO_HALO=$(CLUSTER_FIX_HALO) \
 	  tclsh flow/scripts/route_attempts.tcl > build/cluster/fix/3_route.log 2>&1 || (tail -20 build/cluster/fix/3_route.log; exit 1)
 
 build/cluster/6_final.odb build/cluster/6_final.v build/cluster/6_final.def build/cluster/6_final.spef &: $(call src,build/cluster/fix/3_route.odb \

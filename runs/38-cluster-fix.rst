@@ -104,7 +104,12 @@ Trial  Edits                                          Result
                                                       (pass); flat skew on ``clk`` at SS 106.0 ps
                                                       against 100 (fail; run 36: 84.5 ps)
 38d    38c's 28 pairs routed again                    stopped: the chains were taken out (below)
-38e    38c without the port chains                    see section 4
+38e    38c without the port chains, with 20 of        route clean in 2 attempts (57 nets, 1 frozen net
+       38c's pairs routed again                       reopened), the 20 pairs clean in the router's
+                                                      check; the result of this run (section 4)
+38f    38e's edits routed with the nets within        stopped for time: 1,252 nets beside the 57 left
+       0.2 um of the fix's nets left to the router    to the router; its first pass took 11 minutes and
+                                                      ended with 255 markers, its second ran over 10
 =====  =============================================  ====================================================
 
 The chains of 38c ran along the channel between the tile rows, where the
@@ -119,3 +124,82 @@ from 84.5 to 106.0 ps (2,945 top flops 738.1 to 828.5 ps, 37,480 tile flops
 38b. The chains need a route of their own, in the strips north and south of
 the tile rows, away from every trunk; until then the step is off, and the
 flat setup miss on ``scan_in[35]`` stands.
+
+4 Result
+========
+
+Run 38 is trial 38e: run 36's routed top, the fix stage of commit ``01a7d85``
+with the port chains off, fill and GDS; ``signoff run --record`` and the
+project's scripts on it. The fix added 35 cells and moved none (six split
+buffers, 29 delay buffers) and routed 58 nets among frozen ones, then the 20
+pairs::
+
+    fix: split u_egress/net2537: 116 loads, worst slew 329.3 ps at the fast corner, into 3 groups
+    fix: split u_egress/net2281: 116 loads, worst slew 332.4 ps at the fast corner, into 3 groups
+    fix: hold round 1: u_tile_0_0/scan_in[9] -15.8 ps from scan_in[9]: fix_hold_15 added
+    fix: hold round 1: u_tile_1_1/ring_rst_n 9.2 ps from u_reset/tile_ring_rst_n[5]$_DFF_P_/QN: fix_hold_25 added
+    fix: cells added 35, nets to route 57
+
+=================================  ========================  ========================
+Figure                             Run 36                    Run 38
+=================================  ========================  ========================
+Setup, SS (sign-off)               +36.9 ps                  +37.0 ps
+Hold, FF (sign-off)                -15.8 ps, 4 endpoints     +10.8 ps
+Slew over 320 ps                   12 pins SS, 36 pins FF    none
+Flat setup, SS                     -31.9 ps                  -31.6 ps (``scan_in[35]``)
+Flat hold, FF                      -12.5 ps                  +4.3 ps
+Flat skew, clk / ring_clk, SS      84.5 / 83.4 ps            84.5 / 83.4 ps
+Flat skew, clk / ring_clk, FF      68.2 / 76.8 ps            68.2 / 76.8 ps
+Top cells, routed                  17,983                    18,018 (5,593 hold, 1,947 repair)
+Routing check                      clean                     25 corner-spacing markers
+DRC (kit's deck)                   clean                     21 (M2.S.6 5, M3.S.6 16)
+Sign-off verdict                   OPEN (27 pass)            FAIL (27 pass)
+=================================  ========================  ========================
+
+Sign-off (``signoff run --record``, 94 minutes at 7 threads)::
+
+    FAIL  routing      4 of 6 items passed, 1181 s
+            fail rules/Corner_Spacing/M2: 9 in .../routing/violations.txt
+            fail rules/Corner_Spacing/M3: 16 in .../routing/violations.txt
+    FAIL  drc          3 of 5 items passed, 5617 s
+            fail rule/M2.S.6: 5 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+            fail rule/M3.S.6: 16 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+    SIGNOFF FAIL cluster (not signed off): 27 passed; failed: routing, drc
+
+The pending rows for both were written while the run was going, after it had
+judged those checks, so the verdict is FAIL rather than OPEN. Every other
+check passed: slack (setup +37.0 ps at SS, hold +10.8 ps at FF), electrical,
+clocks, LVS, IR drop (VDD 0.98%, VSS 1.11%), equivalence, the gate-level
+runs (24 of 24), mutants, bench and goals.
+
+Sign-off's routing check found 25 corner-spacing markers on M2 and M3, in the
+egress at the east edge and in the ingress at the west edge: between a net of
+the fix and a frozen net, or between a net that one of the 20 pairs brought
+back into the route and a frozen net beside it. The router checks corner
+spacing only against the nets that it routes, so every frozen neighbour of a
+rerouted net can carry one. The next step is to route the pairs' second pass
+with their neighbours left to the router, which is slow at the top (trial
+38f), or to give the new cells room so that their nets leave the crowded
+egress rows.
+
+5 What failed or went unchecked
+===============================
+
+* The routing check fails on 25 corner-spacing markers and the kit's DRC
+  deck on 21 corner-to-corner spacings at the same places (listed in
+  ``signoff/pending``); run 36 was clean in both.
+* Flat setup at SS misses by 31.6 ps on ``scan_in[35]``; the chains' rebuild
+  that fixed it (38c) broke the flat skew and is off.
+* The fix stage pads no register path of the 850 MHz clock: such a path
+  under its 10 ps margin is listed in its report and left as it is (none in
+  38e; sign-off's worst hold there is +10.8 ps).
+* Every stage ahead of this one reads the SDC before its parasitics, so its
+  port references are picked on whatever was loaded (section 1); the stages
+  were not changed, since their results feed this one.
+* The clean ``make signoff`` from an empty build folder was started in a
+  separate clone (commit ``a5fbad0``, whose tile inputs equal this commit's)
+  at 17:31; the tile's synthesis, floorplan, placement, scan, tree and global
+  route finished by 18:35, and its detailed route was killed by the kernel's
+  out-of-memory killer while it was paused to give the sign-off runs the
+  machine, then restarted and stopped again for memory. No level of it
+  finished.

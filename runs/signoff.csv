@@ -1,19 +1,19 @@
 name,figure,value
 cluster,bench_egress_beats_pct,100
 cluster,bench_ingress_beats_pct,100
-cluster,cell_area_um2,2744.61
+cluster,cell_area_um2,2747.6
 cluster,core_area_um2,152395
 cluster,die_area_um2,154409
 cluster,excepted_endpoints,738
 cluster,exceptions,7
-cluster,hold_slack_ns,-0.015797
+cluster,hold_slack_ns,0.010801
 cluster,max_delays_ns,11.176
 cluster,period_ns,1.176
-cluster,power_mw,289.529
-cluster,setup_slack_ns,0.036852
+cluster,power_mw,289.53
+cluster,setup_slack_ns,0.036966
 cluster,synth_cells,9882
 cluster,timed_endpoints,17470
-cluster,wire_length_um,210940
+cluster,wire_length_um,211014
 tile,bench_mac_busy_pct,100
 tile,bench_tile_latency_cycles,3
 tile,cell_area_um2,4985.73

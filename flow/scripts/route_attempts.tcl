@@ -37,7 +37,8 @@ puts $log [format "%-8s %-6s %-8s %-8s %s" attempt nets markers reopened result]
 # nets). When only the marker pairs below change, the same edit's route is taken again as it
 # was, and only the pairs are routed.
 set key [exec sha256sum $output/2_edit.odb $output/2_open_nets.txt]
-set key [join [lmap {sum name} $key { set sum }] " "]
+set halo_key [expr {[info exists ::env(FLOW_ECO_HALO)] ? $::env(FLOW_ECO_HALO) : 0.2}]
+set key "[join [lmap {sum name} $key { set sum }] " "] halo $halo_key"
 if {[file exists $output/3_attempts.key] && [file exists $output/3_attempts.odb] &&
     [string trim [exec cat $output/3_attempts.key]] eq $key} {
   set routed $output/3_attempts.odb

@@ -15,7 +15,7 @@ The picture shows the routed tile of run 33 (145.16 x 104.16 um) without
 fill, its cells coloured by unit: the instruction SRAM (IMEM) at the
 south-west and the two SRAMs of bank A (A0, A1) and of bank W (W0, W1) in two
 columns. Grey cells are the buffers that the flow added at the tile's top
-level. The routed cluster of run 36 (664.64 x 232.32 um) holds the eight tiles,
+level. The routed cluster of run 38 (664.64 x 232.32 um) holds the eight tiles,
 drawn as outlines, in two rows of four, with the top's cells coloured by unit
 and its clock tree in red.
 
@@ -28,13 +28,15 @@ far and the run that made it. Runs are recorded in `runs/` (`runs/runs.csv`
 and one record each), and `signoff run` figures in `runs/signoff.csv`. The
 tile's figures come from run 33 (the routed tile of run 13 taken through the
 ECO stage of commit `6d3cb28`, with `signoff run --record`). The cluster's
-figures come from run 36: the top rebuilt from its scan database (run 28's
-placement) through the tree, routing, threshold swaps, fill and GDS by the
-flow of commit `47d487a` against run 33's tile, with `signoff run --record`
-and the project's scripts on it. The ECO revision's figures come from run 37,
-the ECO script of commit `6d2e90b` on run 36. No single `make signoff` from
-an empty build folder has been run: each level was rebuilt stage by stage from
-the stage that changed. The bench figures come from `signoff run --only
+figures come from run 38: run 36's routed top (the tree, routing and
+threshold swaps of commit `47d487a` on run 28's placement, against run 33's
+tile) taken through the fix stage, fill and GDS of commit `01a7d85`, with
+`signoff run --record` and the project's scripts on it. The ECO revision's
+figures come from run 39, the ECO script of the same commit on run 38. No
+single `make signoff` from an empty build folder has finished: each level was
+rebuilt stage by stage from the stage that changed, and the clean run started
+in this commit's session stopped in the tile's detailed route (run 38,
+section 5). The bench figures come from `signoff run --only
 bench`. Timing through the SRAMs rests on their typical-only views and is an
 estimate.
 
@@ -50,18 +52,18 @@ estimate.
 | Tile outline | about 1.4:1, 54% | 145.16 x 104.16 um (1.39:1), 54.2% placed, 56.5% routed | run 13 |
 | Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck); routing check clean | run 33, tile sign-off |
 | Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | both pass | run 33, tile sign-off |
-| Cluster top cells | about 12,000 (plan) | 9,882 synthesized, 17,983 routed (6,040 logic, 3,209 scan, 638 clock tree, 5,564 hold, 1,941 long-wire and slew repair, 278 port buffers, 313 tie cells; no dummy loads, no buffer without loads; `make cell-census`) | run 36 |
-| Cluster DRC and LVS | clean | clean (258 rules of the kit's deck; LVS traces metal to the cell pins, as the kit has no deck); routing check clean | run 36, cluster sign-off |
-| Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 29 placement, kept by run 36 |
-| SLVT share | at most 28% | 3.8% in the tile, 0.5% in the top, 3.7% flat (318,039 cells) | runs 33, 36 (`make check-vt-share`) |
-| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`, run 33); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | runs 33, 36 |
-| Skew across the cluster | at most 100 ps | 84.5 ps on clk, 83.4 ps on ring_clk at SS; 68.2 and 76.8 ps at FF (flat, routed, `make check-cluster-skew`) | run 36 |
-| Cluster clocks | clock slew 60 ps at TT, port skew | pass | run 36, cluster sign-off |
-| Cluster slew | 320 ps, the cells' Liberty limit | 12 pins over at SS (10 at TT, 36 at FF), worst 324.1 ps at SS and 332.4 ps at FF, all on one net of 116 loads in the egress (open; run 34 had 38 pins and 469 ps) | run 36, cluster sign-off |
-| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | met, the scan ports' own 20% budgets too | run 36, cluster sign-off |
-| Cluster timing, SS and FF | slack >= 0 | sign-off: setup +36.9 ps at SS, hold -15.8 ps at FF on 4 endpoints, scan inputs into `u_tile_0_0` and `u_tile_1_0` (open); flat: setup -31.9 ps at SS on `scan_in[35]` into `u_tile_0_3` (open), hold -12.5 ps on scan_in[9] and scan_in[49] (tns -24.6 ps; run 34: -11.1 ps, tns -261.0 ps) at FF | run 36 |
-| IR drop, 3% per rail | tile 1.5%, cluster 1.5% | VDD: tile 0.47% + cluster 0.98% = 1.45%; VSS: tile 0.51% + cluster 1.11% = 1.62% | runs 33, 36, sign-off `ir` |
-| Sign-off | SIGNOFF PASS at every level | tile (run 33): SIGNOFF PASS, 28 checks; cluster (run 36): SIGNOFF OPEN, 27 checks pass, slack (hold at FF) and electrical (slew) open, each with its pending row | tile and cluster sign-off |
+| Cluster top cells | about 12,000 (plan) | 9,882 synthesized, 18,018 routed (6,040 logic, 3,209 scan, 638 clock tree, 5,593 hold, 1,947 long-wire and slew repair, 278 port buffers, 313 tie cells; no dummy loads, no buffer without loads; `make cell-census`) | run 38 |
+| Cluster DRC and LVS | clean | not clean: 21 corner-to-corner spacing violations of the kit's deck (M2.S.6, M3.S.6) and 25 corner-spacing markers of the routing check, beside nets routed after the threshold swaps (open; run 36 was clean); LVS clean (metal traced to the cell pins, as the kit has no deck) | run 38, cluster sign-off |
+| Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 29 placement, kept by runs 36 and 38 |
+| SLVT share | at most 28% | 3.8% in the tile, 0.5% in the top, 3.7% flat (318,074 cells) | runs 33, 38 (`make check-vt-share`) |
+| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`, run 33); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | runs 33, 38 |
+| Skew across the cluster | at most 100 ps | 84.5 ps on clk, 83.4 ps on ring_clk at SS; 68.2 and 76.8 ps at FF (flat, routed, `make check-cluster-skew`) | run 38 |
+| Cluster clocks | clock slew 60 ps at TT, port skew | pass | run 38, cluster sign-off |
+| Cluster slew | 320 ps, the cells' Liberty limit | no pin over at any corner (the two egress nets of 116 loads split by location; run 36 had 12 pins over at SS, worst 324.1 ps) | run 38, cluster sign-off |
+| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | met, the scan ports' own 20% budgets too | run 38, cluster sign-off |
+| Cluster timing, SS and FF | slack >= 0 | sign-off: setup +37.0 ps at SS, hold +10.8 ps at FF (run 36: -15.8 ps on 4 endpoints); flat: hold +4.3 ps at FF, setup -31.6 ps at SS on `scan_in[35]` into `u_tile_0_3` (open) | run 38 |
+| IR drop, 3% per rail | tile 1.5%, cluster 1.5% | VDD: tile 0.47% + cluster 0.98% = 1.45%; VSS: tile 0.51% + cluster 1.11% = 1.62% | runs 33, 38, sign-off `ir` |
+| Sign-off | SIGNOFF PASS at every level | tile (run 33): SIGNOFF PASS, 28 checks; cluster (run 38): SIGNOFF FAIL, 27 checks pass, routing and drc fail on the corner-spacing violations (the pending rows for them were written after those checks had run) | tile and cluster sign-off |
 
 The ECO revision (section 8 of the specification) moves the 67 `m_axis_*`
 pins to the north third of the east edge and raises the ingress and egress
@@ -85,22 +87,28 @@ figures at their targets; coverage (98.8% of lines and 98.3% of branches at
 the tile, 99.0% and 98.6% at the cluster) and mutants (30 of 30 and 20 of 20
 caught at both levels), both in CI; the constraints of both levels in both
 modes; the tile, signed off (SIGNOFF PASS, run 33), with its abstract and its
-three timing views; the cluster through routing and GDS; the ECO revision as a
+three timing views; the cluster through routing and GDS, with setup, hold,
+slew, clocks, skew, IR drop, LVS and the gate-level runs passing (run 38); the ECO revision as a
 script on the routed cluster, with its own constraints and sign-off
 configuration; the hand-off views of every level and both revisions (`make
-views`).
+views`, last built on runs 33, 36 and 37, not yet on runs 38 and 39).
 
-Open, each with its figure in `signoff/pending`. The cluster misses hold at
-FF by 15.8 ps on four scan inputs of the two tiles of column 0, whose delay
-buffers at the tile boundary stopped early on a pessimistic setup estimate,
-and slew at one egress net of 116 loads by 4 ps at SS and 12 ps at FF. Flat timing misses
-setup by 31.9 ps at SS on `scan_in[35]` into `u_tile_0_3` in the functional
-mode, a path that run 34 passed and that the root balance of run 36 moved
-against the scan port's budget. Hold and slew have each had three recorded
-attempts (runs 32, 34 and 36). The design is not signed off at the cluster
-level. Release 1.0 is not stated: `signoff run --release` was not run, the
-ECO revision on the current base had a partial sign-off only, and no single
-`make signoff` from an empty build folder has been run.
+Open, each with its figure in `signoff/pending`. The cluster is not signed
+off. Its routing check finds 25 corner-spacing markers on M2 and M3, and the
+kit's DRC deck 21 corner-to-corner spacing violations at the same places (run
+38): the fix stage after routing routes its nets with every other net frozen, and
+the router holds its wires to corner spacing only against the nets that it
+routes; routing the named pairs again cleared 38c's 28 markers but left 25
+new ones beside the pairs' own neighbours, and leaving the neighbours to the
+router (38f) was too slow to finish in the session. Flat timing misses setup
+by 31.6 ps at SS on `scan_in[35]` into `u_tile_0_3` in the functional mode:
+the chain crosses the die over the tiles, and in the flat view the port
+budget counts from the mean over every register, tiles included; rebuilding
+the far chains along the channel between the tile rows fixed it (+8.6 ps,
+38c) but slowed the top's clock trunk that runs there and broke the flat skew
+(106.0 ps), so that step is off. Release 1.0 is not stated: the cluster is
+not signed off, `signoff run --release` was not run, and no single `make
+signoff` from an empty build folder has finished.
 
 How the cluster was closed this far: the tree stage adds no dummy loads,
 feeds far clock buffers through repeaters and balances the roots to the
@@ -109,8 +117,14 @@ and repairs hold with 20 ps of margin; after routing, threshold swaps
 (`flow/scripts/cluster_vt_balance.tcl`) balance both trees flat to within
 85 ps, speed the slow drivers, repair setup and, at FF, speed the tree
 branches above registers that miss hold, so that no wire is routed again
-(run 36). The ECO revision (`eco/`, run 37) routes only the moved egress nets
-among frozen ones, which came out clean.
+(run 36). A fix stage then splits the two egress nets of 116 loads by
+location and pads the port paths and the ring resets that are short of hold,
+each in a session of one corner with the parasitics read ahead of the
+constraints, as sign-off reads them (`flow/scripts/cluster_fix.tcl`, run 38):
+read the other way round, the constraints pick their port reference registers
+on the wrong parasitics, and the flow's hold at `scan_in[9]` read +9.2 ps
+where sign-off read -15.8 ps. The ECO revision (`eco/`, run 39) routes only
+the moved egress nets among frozen ones.
 
 ## RTL freeze
 
