@@ -51,3 +51,35 @@ Path, worst port              Base, 529/470 ps  Base, 647/588 ps  ECO, 529/470 p
 
 The moved egress nets hold 2,885.9 um of wire (48.4 um the longest), against
 362.7 um (9.3 um the longest) in the base.
+
+4 Project scripts
+=================
+
+=================================  ==========================================================
+Script                             Result on run 39
+=================================  ==========================================================
+Flat timing, functional, SS        setup -31.6 ps on ``scan_in[35]`` (the base's miss), hold +24.7 ps
+Flat timing, functional, FF        setup +195.4 ps, hold +4.3 ps, pass
+Flat timing, shift, SS             setup +1,137.9 ps, hold +24.7 ps, pass
+Flat timing, shift, FF             setup +1,157.2 ps, hold +4.3 ps, pass
+Flat skew, SS and FF               84.5 / 83.4 ps and 68.2 / 76.8 ps, pass
+SLVT share, channels, pin check    pass (67 pins in the north third, on M4, in order and pitch)
+Scan shift                         80 chains, 41,820 flops, pass
+Reset check                        the base's (the ECO changes no RTL)
+=================================  ==========================================================
+
+5 Sign-off
+==========
+
+``signoff run signoff/cluster_eco.toml --record`` (7 threads). Every check
+that ended before the figures below were taken passed, except routing, which
+is open: the base's 25 corner-spacing markers, which the ECO's route leaves
+as they are, and one of its own on M3 (``m_axis_tdata[22]`` beside
+``u_egress/net2552`` at 660.519, 130.776 um). That pair goes into
+``eco/cluster_eco_markers.txt`` for the next route of the ECO; it was not
+added here, so that the committed script rebuilds this run.
+
+Slack at the ECO budgets: setup +34.2 ps at SS, hold +10.8 ps at FF in the
+functional mode; equivalence with run 38's netlist, frozen (netlist, logic,
+tree, placement, outline, ports), electrical, clocks, LVS, IR, the gate-level
+runs and mutants pass.

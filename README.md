@@ -70,13 +70,16 @@ pins to the north third of the east edge and raises the ingress and egress
 budgets to 647 and 588 ps. Its figures against those of the base are given
 below.
 
-| Target | Base (run 36) | ECO revision (run 37) |
+| Target | Base (run 38) | ECO revision (run 39) |
 |---|---|---|
 | `s_axis_*` input delay | 529 ps | 647 ps |
 | `m_axis_*` output delay | 470 ps | 588 ps |
 | `m_axis_*` pins | east edge, M4, 116.16 to 154.20 um (middle third) | east edge, M4, 154.90 to 192.94 um (north third), same order and pitch |
-| Cells added or moved | | none added, resized or moved (at most 359); 67 egress nets and the pairs of the routing check routed again |
-| Sign-off | SIGNOFF OPEN: 27 checks pass; slack and electrical open | partial run: equivalence with the base, frozen, routing, clocks and levels pass; slack and electrical open on the base's own misses; DRC, LVS and the other checks were not run on this base (run 35 ran the full sign-off of the same script on run 34, failing only on that base's misses) |
+| Cells added or moved | | none added, resized or moved (at most 360); 67 egress nets and run 37's pair routed again |
+| Pin paths at SS at the ECO budgets | ingress +78.6 ps, `m_axis_tready` +128.6 ps, egress +320.6 ps | ingress +78.6 ps, `m_axis_tready` +105.4 ps, egress +307.5 ps |
+| Sign-off timing | setup +37.0 ps SS, hold +10.8 ps FF | setup +34.2 ps SS, hold +10.8 ps FF, at the ECO budgets |
+| Sign-off | SIGNOFF FAIL: 27 checks pass; routing and DRC fail on corner spacing | ECO_VERDICT |
+| Project scripts | flat setup -31.6 ps SS (open); flat hold, skew, SLVT share, scan shift, channels, reset pass | flat timing at the ECO budgets: functional setup -31.6 ps SS (the base's miss), functional hold +4.3 ps FF, shift mode +1,137.9 ps setup and +4.3 ps hold; skew 84.5/83.4 ps SS and 68.2/76.8 ps FF; SLVT share, channels, scan shift (80 chains) and the pin check pass; the reset check is the base's (no RTL change) |
 
 ## Status
 
@@ -175,7 +178,7 @@ built-in `read_slang`, Verilator 5, Icarus Verilog, KLayout, and, for
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: benches, coverage and mutants at both levels, the tile flow through placement with its checks, and the early sign-off of both levels, two parts at a time within 15 threads (20 min 47 s for `.ci/run` from a clean clone of commit `7d44e1c`, with other runs on the machine) |
+| `make ci` | The test command, run by `.ci/run`: benches, coverage and mutants at both levels, the tile flow through placement with its checks, and the early sign-off of both levels, two parts at a time within 15 threads (19 min 49 s for `.ci/run` from a clean clone of commit `1fdb468`, with an empty HOME and other runs on the machine) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make model` | The Murphi models (outside CI) |
 | `make synth`, `make place` | Synthesis and placement of both levels |
