@@ -71,9 +71,16 @@ Reset check                        the base's (the ECO changes no RTL)
 5 Sign-off
 ==========
 
-``signoff run signoff/cluster_eco.toml --record`` (7 threads). Every check
-that ended before the figures below were taken passed, except routing, which
-is open: the base's 25 corner-spacing markers, which the ECO's route leaves
+``signoff run signoff/cluster_eco.toml --record`` (7 threads, 93 minutes)::
+
+    OPEN  routing      4 of 6 items passed, 1333 s
+    FAIL  drc          3 of 5 items passed, 5462 s
+            fail rule/M2.S.6: 5 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+            fail rule/M3.S.6: 17 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+    SIGNOFF FAIL cluster_eco (not signed off): 28 passed; failed: drc; open: routing
+
+The DRC row of ``signoff/pending`` was written after the run had read the
+list, so DRC counts as failed, not open. Routing is open: the base's 25 corner-spacing markers, which the ECO's route leaves
 as they are, and one of its own on M3 (``m_axis_tdata[22]`` beside
 ``u_egress/net2552`` at 660.519, 130.776 um). That pair goes into
 ``eco/cluster_eco_markers.txt`` for the next route of the ECO; it was not
@@ -82,4 +89,6 @@ added here, so that the committed script rebuilds this run.
 Slack at the ECO budgets: setup +34.2 ps at SS, hold +10.8 ps at FF in the
 functional mode; equivalence with run 38's netlist, frozen (netlist, logic,
 tree, placement, outline, ports), electrical, clocks, LVS, IR, the gate-level
-runs and mutants pass.
+runs, mutants and the goals (``eco_cells`` 0 of 360) pass. The kit's deck
+finds the same 22 places: the base's 21 and the one beside
+``m_axis_tdata[22]``.

@@ -31,4 +31,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 36,2026-12-21,cluster,final,36.9,0.0,-15.8,0,0,17983,2744.6,top rebuilt from run 28's scan database: tree without dummy loads; far clock buffers fed through 29 repeaters; roots balanced to run 29's routed offset (-56 ps on clk); wires over 100 um buffered at global route (839 buffers) and hold repaired with 20 ps margin; drt clean in 2 h 6 min at 8 threads; 102 threshold swaps (clock to 84.5 and 83.4 ps flat at SS); sign-off setup +36.9 ps; hold -15.8 ps at FF on 4 scan inputs of column 0's tiles; 12 pins over 320 ps (324.1 ps) on one egress net of 116 loads; flat setup -31.9 ps at SS on scan_in[35]
 37,2026-12-21,cluster,eco,35.2,0.0,-15.8,,0,17983,2744.6,ECO revision on run 36: 67 m_axis pins moved 38.736 um north by query; stream ports at 647 and 588 ps; no cell added or moved; 67 egress nets routed among frozen nets; sign-off's routing check named one corner-spacing pair (m_axis_tdata[32] and net573) which was routed once more and came out clean; equivalence and frozen pass; slack and electrical open on the base's misses; partial sign-off only
 38,2026-12-21,cluster,fix,37.0,0.0,10.8,,21,18018,2747.6,fix stage on run 36's routed top: two egress nets of 116 loads split by location (6 buffers) and 29 delay buffers on port paths and ring resets short of hold (one corner a session; SPEF read ahead of the SDC as sign-off does); port chains off after 38c (their route along the middle channel slowed the top's clock trunk: flat skew 106.0 ps); 58 nets routed among frozen nets then 20 pairs of 38c's routing check; sign-off FAIL (27 pass): setup +37.0 ps; hold +10.8 ps; no slew over 320 ps; routing check 25 and DRC 21 corner-spacing violations; flat setup -31.6 ps at SS on scan_in[35]
-39,2026-12-21,cluster,eco,,,,,,18018,2747.6,ECO revision on run 38: 67 m_axis pins moved 38.736 um north by query; stream ports at 647 and 588 ps; no cell added or moved (at most 360); 67 egress nets routed among frozen nets and run 37's pair routed again; pin paths at SS at the ECO budgets: ingress +78.6 ps; m_axis_tready +105.4 ps; egress +307.5 ps; full sign-off: see runs/39
+39,2026-12-21,cluster,eco,34.2,0.0,10.8,,22,18018,2747.6,ECO revision on run 38: 67 m_axis pins moved 38.736 um north by query; stream ports at 647 and 588 ps; no cell added or moved (at most 360); 67 egress nets routed among frozen nets and run 37's pair routed again; pin paths at SS at the ECO budgets: ingress +78.6 ps; m_axis_tready +105.4 ps; egress +307.5 ps; sign-off FAIL (28 pass): DRC 22 corner-to-corner spacings (the base's 21 and one beside m_axis_tdata[22]); routing open on the same

@@ -14,6 +14,22 @@ cluster,setup_slack_ns,0.036966
 cluster,synth_cells,9882
 cluster,timed_endpoints,17470
 cluster,wire_length_um,211014
+cluster_eco,bench_egress_beats_pct,100
+cluster_eco,bench_ingress_beats_pct,100
+cluster_eco,cell_area_um2,2747.6
+cluster_eco,core_area_um2,152395
+cluster_eco,die_area_um2,154409
+cluster_eco,eco_cells,0
+cluster_eco,excepted_endpoints,738
+cluster_eco,exceptions,7
+cluster_eco,hold_slack_ns,0.010804
+cluster_eco,max_delays_ns,11.176
+cluster_eco,period_ns,1.176
+cluster_eco,power_mw,289.535
+cluster_eco,setup_slack_ns,0.03416
+cluster_eco,synth_cells,18018
+cluster_eco,timed_endpoints,17470
+cluster_eco,wire_length_um,213537
 tile,bench_mac_busy_pct,100
 tile,bench_tile_latency_cycles,3
 tile,cell_area_um2,4985.73

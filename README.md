@@ -78,7 +78,7 @@ below.
 | Cells added or moved | | none added, resized or moved (at most 360); 67 egress nets and run 37's pair routed again |
 | Pin paths at SS at the ECO budgets | ingress +78.6 ps, `m_axis_tready` +128.6 ps, egress +320.6 ps | ingress +78.6 ps, `m_axis_tready` +105.4 ps, egress +307.5 ps |
 | Sign-off timing | setup +37.0 ps SS, hold +10.8 ps FF | setup +34.2 ps SS, hold +10.8 ps FF, at the ECO budgets |
-| Sign-off | SIGNOFF FAIL: 27 checks pass; routing and DRC fail on corner spacing | ECO_VERDICT |
+| Sign-off | SIGNOFF FAIL: 27 checks pass; routing and DRC fail on corner spacing | SIGNOFF FAIL: 28 checks pass (equivalence with the base, frozen, slack, electrical, clocks, LVS, IR, gate-level runs, goals with 0 of 360 cells); routing open (the base's 25 markers and one of the ECO's own); DRC fails on 22 corner-to-corner spacings (the base's 21 and that one; its pending row was written after the run had read the list) |
 | Project scripts | flat setup -31.6 ps SS (open); flat hold, skew, SLVT share, scan shift, channels, reset pass | flat timing at the ECO budgets: functional setup -31.6 ps SS (the base's miss), functional hold +4.3 ps FF, shift mode +1,137.9 ps setup and +4.3 ps hold; skew 84.5/83.4 ps SS and 68.2/76.8 ps FF; SLVT share, channels, scan shift (80 chains) and the pin check pass; the reset check is the base's (no RTL change) |
 
 ## Status
