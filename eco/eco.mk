@@ -36,12 +36,13 @@ build/eco/1_pins.odb build/eco/2_edit.odb build/eco/2_open_nets.txt &: $(call sr
 # Only the ECO's nets are routed, every other net frozen as it is (FLOW_ECO_HALO = -1). The
 # router left two corner-spacing markers against frozen nets that only sign-off's routing check
 # found; the pairs it named are routed once more (ECO_MARKERS), which came out clean (run 35).
-# The pairs belong to run 34's base: on a new base the file is emptied, and refilled from the
-# routing check of the first route if that finds markers.
+# Since run 40 the router's own check runs in rounds after the route (route_check.tcl) and
+# routes again the nets beside any marker that it finds, so the pairs file is no longer refilled.
 ECO_MARKERS ?= eco/cluster_eco_markers.txt
 
 build/eco/3_route.odb build/eco/3_routed_nets.txt &: $(call src,build/eco/2_edit.odb build/eco/2_open_nets.txt \
-                       flow/scripts/route_attempts.tcl $(ECO_MARKERS) flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl)
+                       flow/scripts/route_attempts.tcl $(ECO_MARKERS) flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
+                       flow/scripts/route_check.tcl)
 	ECO_OUTPUT=build/eco ECO_THREADS=$(ECO_THREADS) ECO_MARKERS=$(ECO_MARKERS) \
 	  FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 FLOW_ECO_HALO=-1 \
 	  tclsh flow/scripts/route_attempts.tcl > build/eco/3_route.log 2>&1 || (tail -20 build/eco/3_route.log; exit 1)

@@ -143,7 +143,9 @@ build/cluster/6_vt.odb: $(call src,build/cluster/6_route.odb build/cluster/6_vt_
 # near the slew limit split by location and port paths short of hold given delay buffers (fast
 # corner); each session loads one corner and reads the SPEF ahead of the SDC, as sign-off does.
 # Only the nets that the edits touched are routed, among frozen ones, as the ECO revision's are;
-# CLUSTER_FIX_MARKERS lists corner-spacing pairs that sign-off's routing check names on a route.
+# CLUSTER_FIX_MARKERS lists corner-spacing pairs that sign-off's routing check named on run 38c's
+# route. Rounds of the router's own check then route again the nets beside the markers that
+# the router cannot see against frozen nets (route_check.tcl; run 40: 25, 2, then none).
 CLUSTER_FIX_MARKERS ?= flow/cluster_fix_markers.txt
 # The port chains' rebuild is off: along the channel between the tile rows it slowed the top's
 # clock trunk and broke the flat skew (run 38c).
@@ -154,7 +156,7 @@ CLUSTER_FIX_PORTS    := 0
 # 38c's route and 25 after 38e's, where the pairs' second route made new ones against their own
 # frozen neighbours. A reach of 0.2 um (run 38f) left 1,252 nets beside 57 open ones to the
 # router, whose first pass took 11 minutes with 255 markers and its second over 10; it was
-# stopped for time.
+# stopped for time. The check's rounds in route_attempts.tcl took the place of both (run 40).
 CLUSTER_FIX_HALO     := -1
 
 build/cluster/fix/1_ports.odb build/cluster/fix/1_ports.rpt &: $(call src,build/cluster/6_vt.odb build/cluster/6_vt_before.spef \
@@ -174,7 +176,8 @@ build/cluster/fix/2_edit.odb build/cluster/fix/2_open_nets.txt build/cluster/fix
 	  $(CLUSTER_OPENROAD) -log build/cluster/fix/2_edit.log flow/scripts/cluster_fix.tcl
 
 build/cluster/fix/3_route.odb build/cluster/fix/3_routed_nets.txt &: $(call src,build/cluster/fix/2_edit.odb build/cluster/fix/2_open_nets.txt \
-                          flow/scripts/route_attempts.tcl $(CLUSTER_FIX_MARKERS) flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl)
+                          flow/scripts/route_attempts.tcl $(CLUSTER_FIX_MARKERS) flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
+                          flow/scripts/route_check.tcl)
 	ECO_OUTPUT=build/cluster/fix ECO_THREADS=$(CLUSTER_THREADS) ECO_MARKERS=$(CLUSTER_FIX_MARKERS) \
 	  FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 FLOW_ECO_HALO=$(CLUSTER_FIX_HALO) \
 	  tclsh flow/scripts/route_attempts.tcl > build/cluster/fix/3_route.log 2>&1 || (tail -20 build/cluster/fix/3_route.log; exit 1)

@@ -76,12 +76,28 @@ foreach inst [$block getInsts] { dict set locations [$inst getName] [$inst getLo
 # FLOW_ECO_HALO: the reach, in um, within which routed nets beside the open ones stay routed;
 # a negative value freezes them all.
 set halo [expr {[info exists ::env(FLOW_ECO_HALO)] ? $::env(FLOW_ECO_HALO) : 0.2}]
+# ECO_ROUTE_BLOCKAGES (may be absent): boxes, a layer and four database units a line, where the
+# router's own check found a routed net too close to a frozen one's corner (route_check.tcl). Each
+# stands as an obstruction for this route only, to which the router keeps its spacing.
+set blockages {}
+if {[info exists ::env(ECO_ROUTE_BLOCKAGES)] && [file exists $::env(ECO_ROUTE_BLOCKAGES)]} {
+  set tech [ord::get_db_tech]
+  foreach line [read_names $::env(ECO_ROUTE_BLOCKAGES)] {
+    if {[llength $line] != 5} { error "eco_route: unparsed blockage: $line" }
+    lassign $line name x1 y1 x2 y2
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { error "eco_route: no layer $name" }
+    lappend blockages [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+  }
+  puts "eco_route: [llength $blockages] blockages at the check's markers"
+}
 frozen::freeze $block $open_nets $halo
 set passes [expr {$::env(ECO_ROUTE_PASSES) eq "" ? {} : [list -droute_end_iter $::env(ECO_ROUTE_PASSES)]}]
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 {*}$passes} message]
 set log [utl::teeStringEnd]
 frozen::thaw
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 
 set names [open $::env(ECO_ROUTE_NETS) w]
 if {$failed} {

@@ -128,7 +128,83 @@ if {[llength $pairs]} {
   set routed $result
   set open_names [lsort -unique [concat $open_names [lmap pair $pairs { lindex $pair 1 }]]]
 }
+
+# The router holds a net that it routes to spacing against frozen shapes, but not to corner
+# spacing against a frozen net's convex corner (run 38: 25 such markers, found only by sign-off's
+# routing check). Each round runs the router's own checker with every net regular again
+# (route_check.tcl), around all nets routed so far. The nets that a marker names are routed once
+# more, with their wires as a start and every other net frozen, so that the router now sees the
+# pair from both sides; a clock net stays frozen (its tree is balanced), and a box over the
+# marker then stands as an obstruction for the net beside it. Rounds end when the check finds
+# no marker beside a routed net.
+set rounds [expr {[info exists ::env(ECO_CHECK_ROUNDS)] ? $::env(ECO_CHECK_ROUNDS) : 4}]
+set blockages $output/3_blockages.txt
+file delete -force $blockages
+close [open $blockages w]
+set clean 0
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+  write_names $output/3_check_nets.txt $open_names
+  set ::env(CHECK_DB)      $routed
+  set ::env(CHECK_NETS)    $output/3_check_nets.txt
+  set ::env(CHECK_REPORT)  $output/3_check$round.rpt
+  set ::env(CHECK_MARKERS) $output/3_check$round.markers
+  file delete -force $output/3_check$round.markers
+  exec openroad -no_init -no_splash -exit -threads $threads -log $output/3_check$round.log \
+    flow/scripts/route_check.tcl >@stdout 2>@stderr
+  if {![file exists $output/3_check$round.markers]} { error "eco_route: check $round wrote no marker list" }
+  set markers [read_names $output/3_check$round.markers]
+  if {[llength $markers] == 0} {
+    puts $log [format "%-8s %-6s %-8d %-8s %s" check$round - 0 - "clean"]
+    set clean 1
+    break
+  }
+  if {$round > $rounds} {
+    puts $log [format "%-8s %-6s %-8d %-8s %s" check$round - [llength $markers] - "markers left"]
+    break
+  }
+  set nets {}
+  set boxes 0
+  set file [open $blockages a]
+  foreach marker $markers {
+    lassign $marker layer x1 y1 x2 y2
+    set clock 0
+    foreach entry [lrange $marker 5 end] {
+      lassign $entry name - is_clock
+      if {$is_clock} { set clock 1 } else { lappend nets $name }
+    }
+    if {$clock} {
+      puts $file "$layer [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]"
+      incr boxes
+    }
+  }
+  close $file
+  set nets [lsort -unique $nets]
+  if {[llength $nets] == 0} { close $log; error "eco_route: check $round names only clock nets" }
+  set result $output/3_round$round.odb
+  file delete -force $result
+  write_names $output/3_open.txt $nets
+  write_names $output/3_reopen.txt {}
+  set ::env(ECO_ROUTE_IN)         $routed
+  set ::env(ECO_ROUTE_OUT)        $result
+  set ::env(ECO_ROUTE_OPEN)       $output/3_open.txt
+  set ::env(ECO_ROUTE_REOPEN)     $output/3_reopen.txt
+  set ::env(ECO_ROUTE_NETS)       $output/3_marker_nets.txt
+  set ::env(ECO_ROUTE_DRC)        $output/3_round$round.drc
+  set ::env(ECO_ROUTE_BLOCKAGES)  $blockages
+  set ::env(ECO_ROUTE_PASSES)     ""
+  exec openroad -no_init -no_splash -exit -threads $threads -log $output/3_round$round.log \
+    flow/scripts/eco_route.tcl >@stdout 2>@stderr
+  unset ::env(ECO_ROUTE_BLOCKAGES)
+  if {![file exists $result]} { close $log; error "eco_route: round $round stopped on pins without access points" }
+  set left [regexp -all {violation type} [exec cat $output/3_round$round.drc]]
+  puts $log [format "%-8s %-6d %-8d %-8s %s" check$round [llength $nets] [llength $markers] - \
+    "$boxes boxes; the route ends with $left markers"]
+  flush $log
+  set routed $result
+  set open_names [lsort -unique [concat $open_names $nets]]
+}
 close $log
 puts [exec cat $output/3_route_attempts.rpt]
+if {!$clean} { error "eco_route: the router's check still finds markers after $rounds rounds" }
 write_names $output/3_routed_nets.txt $open_names
 file copy -force $routed $output/3_route.odb
