@@ -32,3 +32,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 37,2026-12-21,cluster,eco,35.2,0.0,-15.8,,0,17983,2744.6,ECO revision on run 36: 67 m_axis pins moved 38.736 um north by query; stream ports at 647 and 588 ps; no cell added or moved; 67 egress nets routed among frozen nets; sign-off's routing check named one corner-spacing pair (m_axis_tdata[32] and net573) which was routed once more and came out clean; equivalence and frozen pass; slack and electrical open on the base's misses; partial sign-off only
 38,2026-12-21,cluster,fix,37.0,0.0,10.8,,21,18018,2747.6,fix stage on run 36's routed top: two egress nets of 116 loads split by location (6 buffers) and 29 delay buffers on port paths and ring resets short of hold (one corner a session; SPEF read ahead of the SDC as sign-off does); port chains off after 38c (their route along the middle channel slowed the top's clock trunk: flat skew 106.0 ps); 58 nets routed among frozen nets then 20 pairs of 38c's routing check; sign-off FAIL (27 pass): setup +37.0 ps; hold +10.8 ps; no slew over 320 ps; routing check 25 and DRC 21 corner-spacing violations; flat setup -31.6 ps at SS on scan_in[35]
 39,2026-12-21,cluster,eco,34.2,0.0,10.8,,22,18018,2747.6,ECO revision on run 38: 67 m_axis pins moved 38.736 um north by query; stream ports at 647 and 588 ps; no cell added or moved (at most 360); 67 egress nets routed among frozen nets and run 37's pair routed again; pin paths at SS at the ECO budgets: ingress +78.6 ps; m_axis_tready +105.4 ps; egress +307.5 ps; sign-off FAIL (28 pass): DRC 22 corner-to-corner spacings (the base's 21 and one beside m_axis_tdata[22]); routing open on the same
+40,2026-12-22,cluster,fix,38.0,0.0,10.8,,0,18018,2747.6,run 38's fix stage with rounds of the router's own check after the route (route_check.tcl): the first check found sign-off's 25 corner-spacing markers; 31 nets routed again (clock nets frozen; 3 obstructions over their markers) left 2; 4 nets routed again left none; sign-off PASS (29 checks; second run after the tile's GDS had been rewritten with a new date): setup +38.0 ps; hold +10.8 ps; DRC and routing check clean; flat setup -31.6 ps at SS on scan_in[35] (open; probe 40e: its last span on M4-M7 found no path)
+41,2026-12-22,cluster,eco,34.2,0.0,10.8,,0,18018,2747.6,ECO revision on run 40: 67 m_axis pins moved 38.736 um north by query; stream ports at 647 and 588 ps; no cell added or moved (at most 360); 67 egress nets routed among frozen nets; run 37's pair routed again; the router's check found run 39's marker (m_axis_tdata[22] beside u_egress/net2552) and one round cleared it; pin paths at SS at the ECO budgets: ingress +78.6 ps; m_axis_tready +105.4 ps; egress +307.5 ps; sign-off PASS (30 checks): setup +34.2 ps; hold +10.8 ps; DRC and routing check clean; flat setup -31.6 ps at SS (the base's miss)

@@ -10,7 +10,7 @@ cluster,hold_slack_ns,0.010801
 cluster,max_delays_ns,11.176
 cluster,period_ns,1.176
 cluster,power_mw,289.53
-cluster,setup_slack_ns,0.036966
+cluster,setup_slack_ns,0.038041
 cluster,synth_cells,9882
 cluster,timed_endpoints,17470
 cluster,wire_length_um,211014

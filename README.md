@@ -15,7 +15,7 @@ The picture shows the routed tile of run 33 (145.16 x 104.16 um) without
 fill, its cells coloured by unit: the instruction SRAM (IMEM) at the
 south-west and the two SRAMs of bank A (A0, A1) and of bank W (W0, W1) in two
 columns. Grey cells are the buffers that the flow added at the tile's top
-level. The routed cluster of run 38 (664.64 x 232.32 um) holds the eight tiles,
+level. The routed cluster of run 40 (664.64 x 232.32 um) holds the eight tiles,
 drawn as outlines, in two rows of four, with the top's cells coloured by unit
 and its clock tree in red.
 
@@ -28,15 +28,15 @@ far and the run that made it. Runs are recorded in `runs/` (`runs/runs.csv`
 and one record each), and `signoff run` figures in `runs/signoff.csv`. The
 tile's figures come from run 33 (the routed tile of run 13 taken through the
 ECO stage of commit `6d3cb28`, with `signoff run --record`). The cluster's
-figures come from run 38: run 36's routed top (the tree, routing and
+figures come from run 40: run 36's routed top (the tree, routing and
 threshold swaps of commit `47d487a` on run 28's placement, against run 33's
-tile) taken through the fix stage, fill and GDS of commit `01a7d85`, with
-`signoff run --record` and the project's scripts on it. The ECO revision's
-figures come from run 39, the ECO script of the same commit on run 38. No
-single `make signoff` from an empty build folder has finished: each level was
-rebuilt stage by stage from the stage that changed, and the clean run started
-in this commit's session stopped in the tile's detailed route (run 38,
-section 5). The bench figures come from `signoff run --only
+tile) taken through the fix stage of commit `01a7d85` with the routing-check
+rounds of commit `9377028`, fill and GDS, with `signoff run --record` and the
+project's scripts on it. The ECO revision's figures come from run 41, the ECO
+script of commit `9377028` on run 40. No single `make signoff` from an empty
+build folder has finished: each level was rebuilt stage by stage from the
+stage that changed, and the clean run started in an earlier session stopped
+in the tile's detailed route (run 38, section 5). The bench figures come from `signoff run --only
 bench`. Timing through the SRAMs rests on their typical-only views and is an
 estimate.
 
@@ -52,34 +52,34 @@ estimate.
 | Tile outline | about 1.4:1, 54% | 145.16 x 104.16 um (1.39:1), 54.2% placed, 56.5% routed | run 13 |
 | Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck); routing check clean | run 33, tile sign-off |
 | Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | both pass | run 33, tile sign-off |
-| Cluster top cells | about 12,000 (plan) | 9,882 synthesized, 18,018 routed (6,040 logic, 3,209 scan, 638 clock tree, 5,593 hold, 1,947 long-wire and slew repair, 278 port buffers, 313 tie cells; no dummy loads, no buffer without loads; `make cell-census`) | run 38 |
-| Cluster DRC and LVS | clean | not clean: 21 corner-to-corner spacing violations of the kit's deck (M2.S.6, M3.S.6) and 25 corner-spacing markers of the routing check, beside nets routed after the threshold swaps (open; run 36 was clean); LVS clean (metal traced to the cell pins, as the kit has no deck) | run 38, cluster sign-off |
-| Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 29 placement, kept by runs 36 and 38 |
-| SLVT share | at most 28% | 3.8% in the tile, 0.5% in the top, 3.7% flat (318,074 cells) | runs 33, 38 (`make check-vt-share`) |
-| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`, run 33); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | runs 33, 38 |
-| Skew across the cluster | at most 100 ps | 84.5 ps on clk, 83.4 ps on ring_clk at SS; 68.2 and 76.8 ps at FF (flat, routed, `make check-cluster-skew`) | run 38 |
-| Cluster clocks | clock slew 60 ps at TT, port skew | pass | run 38, cluster sign-off |
-| Cluster slew | 320 ps, the cells' Liberty limit | no pin over at any corner (the two egress nets of 116 loads split by location; run 36 had 12 pins over at SS, worst 324.1 ps) | run 38, cluster sign-off |
-| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | met, the scan ports' own 20% budgets too | run 38, cluster sign-off |
-| Cluster timing, SS and FF | slack >= 0 | sign-off: setup +37.0 ps at SS, hold +10.8 ps at FF (run 36: -15.8 ps on 4 endpoints); flat: hold +4.3 ps at FF, setup -31.6 ps at SS on `scan_in[35]` into `u_tile_0_3` (open) | run 38 |
-| IR drop, 3% per rail | tile 1.5%, cluster 1.5% | VDD: tile 0.47% + cluster 0.98% = 1.45%; VSS: tile 0.51% + cluster 1.11% = 1.62% | runs 33, 38, sign-off `ir` |
-| Sign-off | SIGNOFF PASS at every level | tile (run 33): SIGNOFF PASS, 28 checks; cluster (run 38): SIGNOFF FAIL, 27 checks pass, routing and drc fail on the corner-spacing violations (the pending rows for them were written after those checks had run) | tile and cluster sign-off |
+| Cluster top cells | about 12,000 (plan) | 9,882 synthesized, 18,018 routed (6,040 logic, 3,209 scan, 638 clock tree, 5,593 hold, 1,947 long-wire and slew repair, 278 port buffers, 313 tie cells; no dummy loads, no buffer without loads; `make cell-census`) | run 38, kept by run 40 |
+| Cluster DRC and LVS | clean | clean: the kit's deck on sign-off's 322 of 1,608 windows (the same windows held run 38's 21 corner-to-corner spacings), sign-off's routing check, and LVS (metal traced to the cell pins, as the kit has no deck) | run 40, cluster sign-off |
+| Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 29 placement, kept by runs 36 to 40 |
+| SLVT share | at most 28% | 3.8% in the tile, 0.5% in the top, 3.7% flat (318,074 cells) | runs 33, 40 (`make check-vt-share`) |
+| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`, run 33); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | runs 33, 40 |
+| Skew across the cluster | at most 100 ps | 84.5 ps on clk, 83.4 ps on ring_clk at SS; 68.2 and 76.8 ps at FF (flat, routed, `make check-cluster-skew`) | run 40 |
+| Cluster clocks | clock slew 60 ps at TT, port skew | pass (clock slew 24.5 ps, port skew 62.1 ps) | run 40, cluster sign-off |
+| Cluster slew | 320 ps, the cells' Liberty limit | no pin over at any corner (the two egress nets of 116 loads split by location; run 36 had 12 pins over at SS, worst 324.1 ps) | run 40, cluster sign-off |
+| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | met, the scan ports' own 20% budgets too | run 40, cluster sign-off |
+| Cluster timing, SS and FF | slack >= 0 | sign-off: setup +38.0 ps at SS, hold +10.8 ps at FF (run 36: -15.8 ps on 4 endpoints); flat: hold +4.3 ps at FF, setup -31.6 ps at SS on `scan_in[35]` into `u_tile_0_3` (open) | run 40 |
+| IR drop, 3% per rail | tile 1.5%, cluster 1.5% | VDD: tile 0.47% + cluster 0.98% = 1.45%; VSS: tile 0.51% + cluster 1.11% = 1.62% | runs 33, 40, sign-off `ir` |
+| Sign-off | SIGNOFF PASS at every level | tile (run 33): SIGNOFF PASS, 28 checks; cluster (run 40): SIGNOFF PASS, 29 checks (run 38 failed routing and DRC on 25 corner-spacing markers); the project's flat timing still misses setup (above) | tile and cluster sign-off |
 
 The ECO revision (section 8 of the specification) moves the 67 `m_axis_*`
 pins to the north third of the east edge and raises the ingress and egress
 budgets to 647 and 588 ps. Its figures against those of the base are given
 below.
 
-| Target | Base (run 38) | ECO revision (run 39) |
+| Target | Base (run 40) | ECO revision (run 41) |
 |---|---|---|
 | `s_axis_*` input delay | 529 ps | 647 ps |
 | `m_axis_*` output delay | 470 ps | 588 ps |
 | `m_axis_*` pins | east edge, M4, 116.16 to 154.20 um (middle third) | east edge, M4, 154.90 to 192.94 um (north third), same order and pitch |
-| Cells added or moved | | none added, resized or moved (at most 360); 67 egress nets and run 37's pair routed again |
-| Pin paths at SS at the ECO budgets | ingress +78.6 ps, `m_axis_tready` +128.6 ps, egress +320.6 ps | ingress +78.6 ps, `m_axis_tready` +105.4 ps, egress +307.5 ps |
-| Sign-off timing | setup +37.0 ps SS, hold +10.8 ps FF | setup +34.2 ps SS, hold +10.8 ps FF, at the ECO budgets |
-| Sign-off | SIGNOFF FAIL: 27 checks pass; routing and DRC fail on corner spacing | SIGNOFF FAIL: 28 checks pass (equivalence with the base, frozen, slack, electrical, clocks, LVS, IR, gate-level runs, goals with 0 of 360 cells); routing open (the base's 25 markers and one of the ECO's own); DRC fails on 22 corner-to-corner spacings (the base's 21 and that one; its pending row was written after the run had read the list) |
-| Project scripts | flat setup -31.6 ps SS (open); flat hold, skew, SLVT share, scan shift, channels, reset pass | flat timing at the ECO budgets: functional setup -31.6 ps SS (the base's miss), functional hold +4.3 ps FF, shift mode +1,137.9 ps setup and +4.3 ps hold; skew 84.5/83.4 ps SS and 68.2/76.8 ps FF; SLVT share, channels, scan shift (80 chains) and the pin check pass; the reset check is the base's (no RTL change) |
+| Cells added or moved | | none added, resized or moved (at most 360); 67 egress nets routed again, then run 37's pair and the one pair that the router's check named |
+| Pin paths at SS at the ECO budgets | ingress +77.6 ps, `m_axis_tready` +127.6 ps, egress +321.6 ps | ingress +78.6 ps, `m_axis_tready` +105.4 ps, egress +307.5 ps |
+| Sign-off timing | setup +38.0 ps SS, hold +10.8 ps FF | setup +34.2 ps SS, hold +10.8 ps FF, at the ECO budgets |
+| Sign-off | SIGNOFF PASS: 29 checks | SIGNOFF PASS: 30 checks (equivalence with the base, frozen, slack, electrical, clocks, routing check, DRC, LVS, IR, gate-level runs, goals with 0 of 360 cells) |
+| Project scripts | flat setup -31.6 ps SS (open); flat hold, skew, SLVT share, scan shift, channels, reset pass | flat timing at the ECO budgets: functional setup -31.6 ps SS (the base's miss), functional hold +4.3 ps FF, shift mode +1,137.9 ps setup and +4.3 ps hold; skew 84.5/83.4 ps SS and 68.2/76.8 ps FF; SLVT share, channels, scan shift (80 chains), the reset check and the pin check pass |
 
 ## Status
 
@@ -90,28 +90,26 @@ figures at their targets; coverage (98.8% of lines and 98.3% of branches at
 the tile, 99.0% and 98.6% at the cluster) and mutants (30 of 30 and 20 of 20
 caught at both levels), both in CI; the constraints of both levels in both
 modes; the tile, signed off (SIGNOFF PASS, run 33), with its abstract and its
-three timing views; the cluster through routing and GDS, with setup, hold,
-slew, clocks, skew, IR drop, LVS and the gate-level runs passing (run 38); the ECO revision as a
-script on the routed cluster, with its own constraints and sign-off
-configuration; the hand-off views of every level and both revisions (`make
-views`, last built on runs 33, 36 and 37, not yet on runs 38 and 39).
+three timing views; the base cluster, signed off (SIGNOFF PASS, run 40: setup,
+hold, slew, clocks, routing check, DRC, LVS, IR drop, the gate-level runs and
+the tile's own run); the ECO revision as a script on the routed cluster, with
+its own constraints and sign-off configuration (SIGNOFF PASS, run 41); the hand-off
+views of every level and both revisions (`make views`, last built on runs 33, 40 and 41, with the stream ports' arcs within each revision's budgets).
 
-Open, each with its figure in `signoff/pending`. The cluster is not signed
-off. Its routing check finds 25 corner-spacing markers on M2 and M3, and the
-kit's DRC deck 21 corner-to-corner spacing violations at the same places (run
-38): the fix stage after routing routes its nets with every other net frozen, and
-the router holds its wires to corner spacing only against the nets that it
-routes; routing the named pairs again cleared 38c's 28 markers but left 25
-new ones beside the pairs' own neighbours, and leaving the neighbours to the
-router (38f) was too slow to finish in the session. Flat timing misses setup
-by 31.6 ps at SS on `scan_in[35]` into `u_tile_0_3` in the functional mode:
-the chain crosses the die over the tiles, and in the flat view the port
-budget counts from the mean over every register, tiles included; rebuilding
-the far chains along the channel between the tile rows fixed it (+8.6 ps,
-38c) but slowed the top's clock trunk that runs there and broke the flat skew
-(106.0 ps), so that step is off. Release 1.0 is not stated: the cluster is
-not signed off, `signoff run --release` was not run, and no single `make
-signoff` from an empty build folder has finished.
+Open, each with its figure in `signoff/pending`. The project's flat timing
+of both levels misses setup by 31.6 ps at SS on `scan_in[35]` into
+`u_tile_0_3` in the functional mode, on both revisions: the chain crosses the
+die over the tiles, its last span (160 um) lies on M2 and M3, and in the flat
+view the port budget counts from the mean over every register, tiles
+included, where sign-off's view of the top passes it by 73 ps. Rebuilding the
+far chains along the channel between the tile rows fixed it (+8.6 ps, 38c)
+but slowed the top's clock trunk that runs there and broke the flat skew
+(106.0 ps), and routing the last span again on M4 to M7 found no path in the
+channel (40e). No single `make signoff` from an empty build folder has
+finished, and a rebuilt GDS differs from the one that sign-off judged in its
+header's date, so the tile's GDS must not be rebuilt without a new tile run
+(run 40, section 6). Release 1.0 is not stated: `signoff run --release` was
+not run, the flat setup miss stands, and the clean run has not finished.
 
 How the cluster was closed this far: the tree stage adds no dummy loads,
 feeds far clock buffers through repeaters and balances the roots to the
@@ -126,8 +124,12 @@ each in a session of one corner with the parasitics read ahead of the
 constraints, as sign-off reads them (`flow/scripts/cluster_fix.tcl`, run 38):
 read the other way round, the constraints pick their port reference registers
 on the wrong parasitics, and the flow's hold at `scan_in[9]` read +9.2 ps
-where sign-off read -15.8 ps. The ECO revision (`eco/`, run 39) routes only
-the moved egress nets among frozen ones.
+where sign-off read -15.8 ps. The nets that it touches are routed among frozen
+ones, and rounds of the router's own check then route again the nets beside
+any corner-spacing marker, which the router cannot see against frozen wiring
+(`flow/scripts/route_check.tcl`, run 40: 25 markers, then 2, then none). The
+ECO revision (`eco/`, run 41) routes only the moved egress nets among frozen
+ones, with the same rounds.
 
 ## RTL freeze
 
