@@ -180,7 +180,7 @@ built-in `read_slang`, Verilator 5, Icarus Verilog, KLayout, and, for
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: benches, coverage and mutants at both levels, the tile flow through placement with its checks, and the early sign-off of both levels, two parts at a time within 15 threads (19 min 49 s for `.ci/run` from a clean clone of commit `1fdb468`, with an empty HOME and other runs on the machine) |
+| `make ci` | The test command, run by `.ci/run`: benches, coverage and mutants at both levels, the tile flow through placement with its checks, and the early sign-off of both levels, two parts at a time within 15 threads (19 min 29 s for `.ci/run` from a clean clone of commit `3957247`, with an empty HOME) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make model` | The Murphi models (outside CI) |
 | `make synth`, `make place` | Synthesis and placement of both levels |
