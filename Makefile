@@ -113,12 +113,25 @@ bench:
 # ----------------------------------------------------------------------------
 # Sign-off of every level, tile first, then the ECO revision, then the project's own scripts
 # ----------------------------------------------------------------------------
+# Each level's sign-off is a target of its own, so that under 'make -j3 signoff' the tile is
+# judged while the cluster is built, and the cluster while its ECO revision is built. A level
+# is judged after the level below it, since its 'levels' check reads that level's result.
 # The scripts run on with -k, so that a miss of the base does not leave the ECO's unrun.
-signoff: tile cluster-gds eco-gds
+.PHONY: signoff-tile signoff-cluster signoff-eco signoff-scripts
+
+signoff-tile: tile
 	signoff run signoff/tile.toml -j $(THREADS) --out build/signoff/tile
+
+signoff-cluster: signoff-tile cluster-gds
 	signoff run signoff/cluster.toml -j $(THREADS) --out build/signoff/cluster
+
+signoff-eco: signoff-cluster eco-gds
 	signoff run signoff/cluster_eco.toml -j $(THREADS) --out build/signoff/cluster_eco
-	$(MAKE) -k scan-sim-tile scan-sim-cluster cluster-checks eco-checks
+
+signoff-scripts: signoff-cluster signoff-eco
+	$(MAKE) -k -j2 scan-sim-tile scan-sim-cluster cluster-checks eco-checks
+
+signoff: signoff-tile signoff-cluster signoff-eco signoff-scripts
 
 # ----------------------------------------------------------------------------
 # Layout pictures, committed under doc/images

@@ -184,7 +184,7 @@ built-in `read_slang`, Verilator 5, Icarus Verilog, KLayout, and, for
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make model` | The Murphi models (outside CI) |
 | `make synth`, `make place` | Synthesis and placement of both levels |
-| `make signoff` | Every level from a clean checkout to GDS, the ECO revision included, then the full sign-off of the tile, the cluster and the ECO revision and the project's own scripts on both revisions |
+| `make -j3 signoff` | Every level from a clean checkout to GDS, the ECO revision included, then the full sign-off of the tile, the cluster and the ECO revision and the project's own scripts on both revisions; with -j3 the tile is judged while the cluster is built, and the cluster while the ECO revision is built |
 | `make eco-gds`, `make eco-checks` | The ECO revision from the base's routed database (`build/eco`), and the project's scripts on it |
 | `make views` | The hand-off views of every level and both revisions (below) |
 | `make cell-census CENSUS_DB=...` | The top's cells by kind in a routed database |
