@@ -63,11 +63,12 @@ build/eco/klayout.lyt: $(call src,$(CLUSTER_TILE_VIEWS)/tile.lef)
 	  --output $@ --reference-dir build/eco \
 	  --lef-files $(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(CLUSTER_TILE_VIEWS)/tile.lef)
 
-build/eco/6_final.gds: $(call src,build/eco/6_final.def build/eco/klayout.lyt $(CLUSTER_TILE_GDS))
+build/eco/6_final.gds: $(call src,build/eco/6_final.def build/eco/klayout.lyt $(CLUSTER_TILE_GDS) scripts/gds_timeless.py)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cluster -rd in_def=build/eco/6_final.def \
 	  -rd in_files="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CLUSTER_TILE_GDS)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=build/eco/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/eco/6_final_gds.log 2>&1 || (cat build/eco/6_final_gds.log; exit 1)
+	$(call gds_timeless,$@)
 
 # ============================================================================
 # Sign-off and checks

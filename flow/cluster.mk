@@ -190,16 +190,18 @@ build/cluster/6_final.odb build/cluster/6_final.v build/cluster/6_final.def buil
 
 # The technology file names the LEFs relative to the DEF's folder, as the stream-out reads them.
 build/cluster/klayout.lyt: $(call src,$(CLUSTER_TILE_VIEWS)/tile.lef)
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $@ --reference-dir build/cluster \
 	  --lef-files $(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(CLUSTER_TILE_VIEWS)/tile.lef)
 
 # The tile's SRAMs are empty cells in its GDS, as the kit has no layout of them.
-build/cluster/6_final.gds: $(call src,build/cluster/6_final.def build/cluster/klayout.lyt $(CLUSTER_TILE_GDS))
+build/cluster/6_final.gds: $(call src,build/cluster/6_final.def build/cluster/klayout.lyt $(CLUSTER_TILE_GDS) scripts/gds_timeless.py)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cluster -rd in_def=build/cluster/6_final.def \
 	  -rd in_files="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CLUSTER_TILE_GDS)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=build/cluster/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/cluster/6_final_gds.log 2>&1 || (cat build/cluster/6_final_gds.log; exit 1)
+	$(call gds_timeless,$@)
 
 build/cluster/cluster.png: $(call src,build/cluster/6_final.odb scripts/layout_shapes.tcl scripts/layout_picture.py)
 	$(call layout_picture,$<,build/cluster/cluster.shapes,$@,640)

@@ -129,15 +129,21 @@ build/tile/6_final.odb build/tile/6_final.def build/tile/6_final.v build/tile/6_
 
 # The layer file names its LEFs from the DEF's folder, so it is written there.
 build/tile/klayout.lyt: $(call src,$(KIT)/KLayout/asap7.lyt)
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(FLOW_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir build/tile
 
+# The stream-out stamps the date into the file, so the file is written again without it: a
+# layout rebuilt from the same database then has the same checksum, which the level above checks.
+gds_timeless    = klayout -zz -rd gds=$(1) -r scripts/gds_timeless.py || { rm -f $(1); exit 1; }
+
 # The kit has no layout of the fakeram macros, which stay empty cells.
-build/tile/6_final.gds: $(call src,build/tile/6_final.def build/tile/klayout.lyt)
+build/tile/6_final.gds: $(call src,build/tile/6_final.def build/tile/klayout.lyt scripts/gds_timeless.py)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tile -rd in_def=$< \
 	  -rd in_files="$(foreach vt,$(FLOW_VT),$(KIT)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=build/tile/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/tile/6_gds.log 2>&1 || (tail build/tile/6_gds.log; exit 1)
+	$(call gds_timeless,$@)
 
 build/tile/tile.png: $(call src,build/tile/6_final.odb scripts/layout_shapes.tcl scripts/layout_picture.py)
 	$(call layout_picture,$<,build/tile/tile.shapes,$@,420)
