@@ -261,6 +261,9 @@ check-flat-timing-bad: build/cluster/6_final.v build/cluster/6_final.spef $(CLUS
 	! $(CLUSTER_FLAT_SS) FLAT_SDC="constraints/cluster_func.sdc tests/cases/flat_timing_fast_clock.sdc" \
 	  $(CLUSTER_STA) scripts/flat_timing.tcl > build/cluster/flat_timing_bad.log 2>&1
 	grep -q '^flat_timing: FAIL setup$$' build/cluster/flat_timing_bad.log
+	! $(CLUSTER_FLAT_SS) FLAT_SDC="constraints/cluster_func.sdc tests/cases/flat_timing_slew_limit.sdc" \
+	  $(CLUSTER_STA) scripts/flat_timing.tcl > build/cluster/flat_timing_bad_slew.log 2>&1
+	grep -q '^flat_timing: FAIL slew$$' build/cluster/flat_timing_bad_slew.log
 
 check-cluster-skew-bad: build/cluster/6_final.v build/cluster/6_final.spef $(CLUSTER_TILE_NETLIST)
 	! $(CLUSTER_FLAT_SS) FLAT_SDC="constraints/cluster_func.sdc tests/cases/flat_skew_late_branch.sdc" \

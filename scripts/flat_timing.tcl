@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_timing.tcl : setup and hold of the whole cluster, one corner
+# flat_timing.tcl : setup, hold and slew of the whole cluster, one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] flat_load.tcl]
@@ -48,6 +48,22 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -dig
 
 puts [format "flat_timing: %-5s setup wns %9.1f ps  tns %11.1f ps  hold wns %9.1f ps  tns %11.1f ps" \
   $::env(FLAT_CORNER) $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# ============================================================================
+# Slew
+# ============================================================================
+
+# Every pin against its Liberty limit. Sign-off reads a tile through its timing view, whose
+# pins carry no limit, so a slow edge from a long top wire into a tile is seen only here, at the
+# tile's first cell behind the pin (run 40: 702 ps at SS at u_tile_0_3/hold6138/A).
+set slew_count [sta::max_slew_violation_count]
+puts [format "flat_timing: %-5s %d pins over their slew limit" $::env(FLAT_CORNER) $slew_count]
+if {$slew_count > 0 && $slew_count <= 100} {
+  report_check_types -max_slew -violators -digits 1
+} elseif {$slew_count > 100} {
+  puts "flat_timing: too many to list"
+}
+
 set failures 0
 if {[llength $unannotated] > 0} {
   puts "flat_timing: FAIL [llength $unannotated] drivers without parasitics"
@@ -59,6 +75,10 @@ if {$setup_wns < 0} {
 }
 if {$hold_wns < 0} {
   puts "flat_timing: FAIL hold"
+  incr failures
+}
+if {$slew_count > 0} {
+  puts "flat_timing: FAIL slew"
   incr failures
 }
 if {$failures > 0} {

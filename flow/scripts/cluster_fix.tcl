@@ -12,6 +12,10 @@
 # - a net with a load over the slew limit less FIX_SLEW_MARGIN is split by location into
 #   groups of at most FIX_GROUP loads, each behind a buffer of its own at the group's centre
 #   (run 36: u_egress/net2281, 116 loads, 332 ps at FF under a BUFx10);
+# - a net of one load over that slew gets repeaters at equal distances along its routed wire
+#   (run 40: net2731 into u_tile_0_3/scan_in[5], 702 ps at SS);
+# - a tile output over FIX_TILE_OUT_SLEW at the fast corner gets a buffer beside its pin (run
+#   42: the far ends of four scan_out[9] wires over the limit at SS in flat timing);
 # - an endpoint under FIX_HOLD_MARGIN of hold slack whose worst path starts at an input port,
 #   or which a clock of 5 ns or more captures, gets delay buffers in front of its pin, one at a
 #   time, until it has the margin. Port paths into the tiles cannot be slowed at their start,
@@ -168,6 +172,210 @@ foreach entry $split_nets {
       -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] -buffer_name $buffer -net_name fix_split_net_$fix_index
     note [format "  %s (%s) at %.1f %.1f um drives %d loads" $buffer $split_cell [expr {$cx / $dbu}] [expr {$cy / $dbu}] [llength $pins]]
   }
+}
+
+# ============================================================================
+# Slew: repeaters on long nets of one load
+# ============================================================================
+
+# A net of one load over the slew limit less FIX_SLEW_MARGIN gets repeaters along its route.
+# Its load is then a tile's pin: sign-off keeps the top's own cell pins under the limit, but it
+# reads a tile through its timing view, whose pins carry no limit, while the tile's first cell
+# behind the pin has one. Run 40: net2731 (scan_in[35] to u_tile_0_3/scan_in[5]) ran 245 um
+# along the channels on M2 and M3, and its slew at the pin read 702 ps at SS in flat timing,
+# against 320 ps at the tile's input buffer; that stage took 424 ps, which made the flat setup
+# miss of -31.6 ps. A wire's slew grows with the square of its length, so m pieces of the
+# route take 1/m^2 of it each: m is the smallest whole number that brings the worst slew under
+# the limit less the margin, and the m - 1 repeaters go at equal distances along the routed
+# wire, so that each lands in the channel that the wire already takes.
+set repeat_cell [expr {[info exists ::env(FIX_REPEAT_CELL)] ? $::env(FIX_REPEAT_CELL) : "BUFx12f_ASAP7_75t_SL"}]
+
+# The routed wire of a net as segments {layer x0 y0 x1 y1}, in database units
+proc wire_segments {dbnet} {
+  set wire [$dbnet getWire]
+  if {$wire eq "NULL"} { error "fix: [$dbnet getName] has no wire" }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+        $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set last {}
+      continue
+    }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set layer [[$decoder getLayer] getName]
+      if {[llength $last] == 3 && [lindex $last 0] eq $layer && [lrange $last 1 2] ne $point} {
+        lappend segments [concat $layer [lrange $last 1 2] $point]
+      }
+      set last [concat $layer $point]
+    }
+  }
+  return $segments
+}
+
+# The point of a set nearest a target
+proc nearest {points target} {
+  set best {}
+  set best_d Inf
+  foreach point [dict keys $points] {
+    set d [expr {abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1])}]
+    if {$d < $best_d} { set best $point; set best_d $d }
+  }
+  return $best
+}
+
+# The point at a fraction of the routed length from the driver to the load, in database units.
+# Segments join where they share an end (vias) or where an end lies on another segment.
+proc route_point {dbnet from to fractions} {
+  set segments [wire_segments $dbnet]
+  set points [dict create]
+  foreach segment $segments {
+    lassign $segment layer x0 y0 x1 y1
+    dict set points "$x0 $y0" 1
+    dict set points "$x1 $y1" 1
+  }
+  # edges: each segment split at every point that lies on it
+  set edges [dict create]
+  foreach segment $segments {
+    lassign $segment layer x0 y0 x1 y1
+    set on {}
+    foreach point [dict keys $points] {
+      lassign $point x y
+      if {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)} {
+        lappend on [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y]
+      }
+    }
+    set on [lsort -real -index 0 $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      set a [lrange [lindex $on [expr {$i - 1}]] 1 2]
+      set b [lrange [lindex $on $i] 1 2]
+      set d [expr {[lindex [lindex $on $i] 0] - [lindex [lindex $on [expr {$i - 1}]] 0]}]
+      dict lappend edges $a [list $b $d]
+      dict lappend edges $b [list $a $d]
+    }
+  }
+  # the wire's points nearest the driver's and the load's pins
+  set start [nearest $points $from]
+  set end   [nearest $points $to]
+  # shortest path by Dijkstra over the wire's few points
+  set dist [dict create $start 0.0]
+  set prev [dict create]
+  set open [list $start]
+  while {[llength $open]} {
+    set open [lsort -command [list apply {{dist a b} {
+      expr {[dict get $dist $a] < [dict get $dist $b] ? -1 : ([dict get $dist $a] > [dict get $dist $b] ? 1 : 0)}
+    }} $dist] $open]
+    set here [lindex $open 0]
+    set open [lrange $open 1 end]
+    if {$here eq $end} break
+    if {![dict exists $edges $here]} continue
+    foreach edge [dict get $edges $here] {
+      lassign $edge there d
+      set new [expr {[dict get $dist $here] + $d}]
+      if {![dict exists $dist $there] || $new < [dict get $dist $there]} {
+        dict set dist $there $new
+        dict set prev $there $here
+        if {$there ni $open} { lappend open $there }
+      }
+    }
+  }
+  if {![dict exists $dist $end]} { error "fix: no path along the wire of [$dbnet getName]" }
+  set path [list $end]
+  while {[lindex $path 0] ne $start} { set path [linsert $path 0 [dict get $prev [lindex $path 0]]] }
+  set total [dict get $dist $end]
+  set result {}
+  foreach fraction $fractions {
+    set goal [expr {$fraction * $total}]
+    for {set i 1} {$i < [llength $path]} {incr i} {
+      set a [lindex $path [expr {$i - 1}]]
+      set b [lindex $path $i]
+      set da [dict get $dist $a]
+      set db [dict get $dist $b]
+      if {$db >= $goal} {
+        set t [expr {$db > $da ? ($goal - $da) / double($db - $da) : 0.0}]
+        lappend result [list [expr {[lindex $a 0] + $t * ([lindex $b 0] - [lindex $a 0])}] \
+                             [expr {[lindex $a 1] + $t * ([lindex $b 1] - [lindex $a 1])}]]
+        break
+      }
+    }
+  }
+  return [list $total $result]
+}
+
+set repeat_nets {}
+foreach net [get_nets *] {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set slew [pin_slew $loads]
+  if {$slew <= $slew_limit - $slew_margin} continue
+  lappend repeat_nets [list $net $driver $loads $slew]
+}
+foreach entry $repeat_nets {
+  lassign $entry net driver load slew
+  set name [get_full_name $net]
+  set pieces [expr {int(ceil(sqrt($slew / ($slew_limit - $slew_margin))))}]
+  set fractions {}
+  for {set i 1} {$i < $pieces} {incr i} { lappend fractions [expr {$i / double($pieces)}] }
+  lassign [route_point [$block findNet $name] [pin_location $driver] [pin_location $load] $fractions] length points
+  note [format "repeat %s: one load (%s), slew %.1f ps at the fast corner, routed %.1f um, in %d pieces" \
+    $name [get_full_name $load] $slew [expr {$length / $dbu}] $pieces]
+  # Each repeater drives the rest of the net, so they are added from the load back to the driver.
+  set pin $load
+  foreach point [lreverse $points] {
+    incr fix_index
+    set buffer fix_repeat_$fix_index
+    lassign $point px py
+    insert_buffer -buffer_cell $repeat_cell -load_pins $pin -location [list [expr {$px / $dbu}] [expr {$py / $dbu}]] \
+      -buffer_name $buffer -net_name fix_repeat_net_$fix_index
+    note [format "  %s (%s) at %.1f %.1f um" $buffer $repeat_cell [expr {$px / $dbu}] [expr {$py / $dbu}]]
+    set pin [get_pins $buffer/A]
+  }
+}
+
+# ============================================================================
+# Slew: buffers at slow tile outputs
+# ============================================================================
+
+# A tile's output pin whose slew in the tile's timing view exceeds FIX_TILE_OUT_SLEW (ps) at the
+# fast corner gets a buffer beside the pin, which then drives the top's wire. The view gives
+# the slew at the pin itself well (u_tile_0_3/scan_out[9] at SS: 272 ps in the view, 294 ps in
+# flat timing), but not its growth along the top's wire behind it (at wire8198/A: 274 ps in the
+# view, 364 ps flat, over the 320 ps limit), so sign-off, which reads the view, passes what
+# flat timing fails. Run 42's flat timing at SS failed the far ends of four tile outputs, each
+# a scan_out[9] behind its tile's BUFx2 (332 to 364 ps), and passed the other four scan_out[9]
+# at 274 to 302 ps; in the view at the fast corner those eight pins read 93 to 116 ps, the next
+# one 89 ps (u_tile_0_1/scan_out[4], 259 ps at its far end) and every other pin 78 ps or less.
+# The default of 85 ps takes the eight with the one beside them, and leaves the rest.
+set tile_out_slew [expr {[info exists ::env(FIX_TILE_OUT_SLEW)] ? $::env(FIX_TILE_OUT_SLEW) : 85.0}]
+set tile_outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [pin_slew $pin]
+    if {$slew <= $tile_out_slew} continue
+    lappend tile_outputs [list $pin $slew]
+  }
+}
+foreach entry [lsort -real -decreasing -index 1 $tile_outputs] {
+  lassign $entry pin slew
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  lassign [pin_location $pin] px py
+  incr fix_index
+  set buffer fix_tile_out_$fix_index
+  insert_buffer -buffer_cell $repeat_cell -load_pins $loads -location [list [expr {$px / $dbu}] [expr {$py / $dbu}]] \
+    -buffer_name $buffer -net_name fix_tile_out_net_$fix_index
+  note [format "tile output %s: slew %.1f ps at the fast corner in the tile's view: %s (%s) beside it drives %d loads" \
+    [get_full_name $pin] $slew $buffer $repeat_cell [llength $loads]]
 }
 
 # ============================================================================
