@@ -37,8 +37,9 @@ build/eco/1_pins.odb build/eco/2_edit.odb build/eco/2_open_nets.txt &: $(call sr
 # router left two corner-spacing markers against frozen nets that only sign-off's routing check
 # found; the pairs it named are routed once more (ECO_MARKERS), which came out clean (run 35).
 # Since run 40 the router's own check runs in rounds after the route (route_check.tcl) and
-# routes again the nets beside any marker that it finds, so the pairs file is no longer refilled.
-ECO_MARKERS ?= eco/cluster_eco_markers.txt
+# routes again the nets beside any marker that it finds. The pairs of run 37 are no longer given:
+# they name nets of that base's route (net573), which a rebuilt base need not have (run 44).
+ECO_MARKERS ?=
 
 build/eco/3_route.odb build/eco/3_routed_nets.txt &: $(call src,build/eco/2_edit.odb build/eco/2_open_nets.txt \
                        flow/scripts/route_attempts.tcl $(ECO_MARKERS) flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \

@@ -142,11 +142,12 @@ build/cluster/6_vt.odb: $(call src,build/cluster/6_route.odb build/cluster/6_vt_
 # rebuilt along the channels (slow corner; off, see CLUSTER_FIX_PORTS), then nets with a load
 # near the slew limit split by location and port paths short of hold given delay buffers (fast
 # corner); each session loads one corner and reads the SPEF ahead of the SDC, as sign-off does.
-# Only the nets that the edits touched are routed, among frozen ones, as the ECO revision's are;
-# CLUSTER_FIX_MARKERS lists corner-spacing pairs that sign-off's routing check named on run 38c's
-# route. Rounds of the router's own check then route again the nets beside the markers that
-# the router cannot see against frozen nets (route_check.tcl; run 40: 25, 2, then none).
-CLUSTER_FIX_MARKERS ?= flow/cluster_fix_markers.txt
+# Only the nets that the edits touched are routed, among frozen ones, as the ECO revision's are.
+# Rounds of the router's own check then route again the nets beside the markers that the router
+# cannot see against frozen nets (route_check.tcl; run 40: 25, 2, then none). A list of marker
+# pairs named by sign-off on one route (run 38c's) is not given: its nets are that route's, and
+# the clean rebuild of run 44 stopped on a name that its own fix stage had not made.
+CLUSTER_FIX_MARKERS ?=
 # The port chains' rebuild is off: along the channel between the tile rows it slowed the top's
 # clock trunk and broke the flat skew (run 38c).
 CLUSTER_FIX_PORTS    := 0

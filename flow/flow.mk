@@ -109,14 +109,26 @@ build/tile/5_route.odb: $(call src,build/tile/5_1_grt.odb flow/scripts/detail_ro
 # buffers are routed again; every other net is frozen for that route (route_frozen.tcl), and
 # the wires of nets beside the swapped cells are held over the incremental global route
 # (eco.tcl). Hold, which passes, is left as it is. Run 33 passed sign-off in full this way.
+# The clean rebuild of run 44 left what swaps alone could not mend: setup -10.2 ps at SS on two
+# bufmgr count endpoints whose paths were already SLVT, two clock-gate enables 3 ps over the slew
+# limit, and a corner-spacing marker on a scan-input net that the router's attempts did not see.
+# Sizing now follows the swaps (probe 45: it resized one buffer and the miss stayed at -10.2 ps,
+# so setup is still open), slew is repaired to 3% below the limit on the routed parasitics (two
+# buffers on the enables' net), and the route ends with the rounds of the router's own check
+# (route_attempts.tcl), as the top's fix stage does (probe 45: the first check found sign-off's
+# marker and its round cleared it; the second check was stopped for memory).
 # Sizing and hold buffers (run 31) rerouted 115 nets, and the router does not hold new wires to
 # the corner-spacing rule against frozen nets: sign-off's routing check found 15 markers.
+TILE_ECO_SEQUENCE    := vt_swap,sizeup
+TILE_ECO_SLEW_MARGIN := 3
 build/tile/5_3_eco.odb: $(call src,build/tile/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
-                        flow/scripts/tile_eco.tcl \
+                        flow/scripts/tile_eco.tcl flow/scripts/route_attempts.tcl flow/scripts/route_check.tcl \
                         flow/scripts/report_stage.tcl \
                         constraints/tile.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) FLOW_SIGNAL_LAYERS=M2-M6 FLOW_CLOCK_LAYERS=M4-M6 FLOW_ECO_HALO=-1 \
-	  FLOW_ECO_SEQUENCE=vt_swap FLOW_ECO_HOLD=0 FLOW_ECO_HOOK=flow/scripts/tile_eco.tcl $(OPENROAD) -log build/tile/5_3_eco.log flow/scripts/eco.tcl
+	  FLOW_ECO_SEQUENCE=$(TILE_ECO_SEQUENCE) FLOW_ECO_HOLD=0 FLOW_ECO_DESIGN=1 FLOW_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) \
+	  FLOW_ECO_ROUTE_DIR=build/tile/5_3_eco_route \
+	  FLOW_ECO_HOOK=flow/scripts/tile_eco.tcl $(OPENROAD) -log build/tile/5_3_eco.log flow/scripts/eco.tcl
 
 build/tile/6_final.odb build/tile/6_final.def build/tile/6_final.v build/tile/6_final.spef &: $(call src,build/tile/5_3_eco.odb \
                           flow/scripts/final.tcl)

@@ -34,3 +34,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 39,2026-12-21,cluster,eco,34.2,0.0,10.8,,22,18018,2747.6,ECO revision on run 38: 67 m_axis pins moved 38.736 um north by query; stream ports at 647 and 588 ps; no cell added or moved (at most 360); 67 egress nets routed among frozen nets and run 37's pair routed again; pin paths at SS at the ECO budgets: ingress +78.6 ps; m_axis_tready +105.4 ps; egress +307.5 ps; sign-off FAIL (28 pass): DRC 22 corner-to-corner spacings (the base's 21 and one beside m_axis_tdata[22]); routing open on the same
 40,2026-12-22,cluster,fix,38.0,0.0,10.8,,0,18018,2747.6,run 38's fix stage with rounds of the router's own check after the route (route_check.tcl): the first check found sign-off's 25 corner-spacing markers; 31 nets routed again (clock nets frozen; 3 obstructions over their markers) left 2; 4 nets routed again left none; sign-off PASS (29 checks; second run after the tile's GDS had been rewritten with a new date): setup +38.0 ps; hold +10.8 ps; DRC and routing check clean; flat setup -31.6 ps at SS on scan_in[35] (open; probe 40e: its last span on M4-M7 found no path)
 41,2026-12-22,cluster,eco,34.2,0.0,10.8,,0,18018,2747.6,ECO revision on run 40: 67 m_axis pins moved 38.736 um north by query; stream ports at 647 and 588 ps; no cell added or moved (at most 360); 67 egress nets routed among frozen nets; run 37's pair routed again; the router's check found run 39's marker (m_axis_tdata[22] beside u_egress/net2552) and one round cleared it; pin paths at SS at the ECO budgets: ingress +78.6 ps; m_axis_tready +105.4 ps; egress +307.5 ps; sign-off PASS (30 checks): setup +34.2 ps; hold +10.8 ps; DRC and routing check clean; flat setup -31.6 ps at SS (the base's miss)
+42,2026-12-22,tile,signoff,-8.9,,,,1,,,make -j3 signoff from an empty build folder on 6f2166f: tile sign-off FAIL (26 pass): setup -8.9 ps at SS on 2 endpoints (u_bufmgr count[59]); routing check 1 corner-spacing marker on scan_in_buffered_5; the cluster's route did not finish
+43,2026-12-22,cluster,fix,20.9,0.0,20.8,,0,18028,2750.2,probe on run 40's inputs: fix stage of fae9c66 with a repeater on net2731 and 9 tile-output buffers; 45 cells added; check rounds 25 then 2 then 0; flat at SS setup +8.6 ps and no pin over slew (run 40: -31.6 ps and 5 pins); not signed off
+44,2026-12-22,tile,signoff,-10.2,-11.9,2.4,,1,37309,4968.4,make -k -j3 signoff from an empty build folder on fae9c66: tile sign-off FAIL (26 pass): setup -10.2 ps at SS (u_bufmgr count[59]); 1 routing-check marker on scan_in_buffered_1; 2 pins 3 ps over slew
+44,2026-12-22,cluster,signoff,48.1,0.0,5.0,,1,17774,2721.5,same build: fix stage stopped on run 38c's marker pairs (dropped); cluster sign-off FAIL (27 pass): 1 routing-check marker (net4065 and scan_enable_leaf_28_net); 1 DRC M3.S.6; levels (the tile fails); ECO revision the same (28 pass); project scripts not run
+45,2026-12-22,tile,eco,,,,,0,,,probe on run 44's routed tile: sizing after swaps left setup at -10.2 ps; slew repaired by 2 buffers; check rounds found and cleared sign-off's marker (second check stopped for memory); not signed off

@@ -91,8 +91,10 @@ global_route -start_incremental
 if {[info exists ::env(FLOW_ECO_HOOK)]} { source $::env(FLOW_ECO_HOOK) }
 
 # Slew, capacitance and fanout are repaired on the routed parasitics where FLOW_ECO_DESIGN = 1.
+# FLOW_ECO_SLEW_MARGIN (percent, default 10) sets how far below the limit a pin's slew is held.
 if {$repair && [info exists ::env(FLOW_ECO_DESIGN)] && $::env(FLOW_ECO_DESIGN)} {
-  repair_design -slew_margin 10 -cap_margin 10
+  set slew_margin [expr {[info exists ::env(FLOW_ECO_SLEW_MARGIN)] ? $::env(FLOW_ECO_SLEW_MARGIN) : 10}]
+  repair_design -slew_margin $slew_margin -cap_margin 10
 }
 
 if {$repair} {
@@ -205,16 +207,20 @@ puts [exec cat $reports/${stage}_edits.rpt]
 # wires, and the route then routed them again among frozen nets, which gave two corner-spacing
 # markers (run 33a). A swap keeps the layout, so the wires of nets that no other edit touched
 # are held aside over the end of the global route and put back after it.
+# A sizing move that the repair tried and took back marks its nets too, though no cell changed
+# (run 44's tile: u_bufmgr/_01393_ lost its wires so), so every wired net that no edit touched
+# is held.
 set held_wires {}
-foreach inst $swapped {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || $net in $touched} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $wire detach
-    lappend held_wires [list $net $wire]
-  }
+set touched_set [dict create]
+foreach net $touched { dict set touched_set [$net getName] 1 }
+foreach name $wired {
+  if {[dict exists $touched_set $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $wire detach
+  lappend held_wires [list $net $wire]
 }
 global_route -end_incremental
 foreach entry $held_wires {
@@ -223,7 +229,7 @@ foreach entry $held_wires {
   if {$other ne "NULL"} { odb::dbWire_destroy $other }
   $wire attach $net
 }
-puts "eco: [llength $held_wires] wires of nets beside threshold swaps held over the global route"
+puts "eco: [llength $held_wires] wires of nets that no edit touched held over the global route"
 global_connect
 
 # Every net that the edits left alone keeps its wires: the route freezes them as they are.
@@ -264,6 +270,26 @@ proc read_names {path} {
   set names [split [string trim [read $file]] \n]
   close $file
   return [lsearch -all -inline -not $names {}]
+}
+
+# FLOW_ECO_ROUTE_DIR names a folder where the route is left to route_attempts.tcl instead: the
+# same attempts, then rounds of the router's own check around the routed nets (route_check.tcl),
+# which see the corner-spacing markers against frozen nets that the router does not (the clean
+# tile rebuild of run 44 had one such marker on a scan-input net after two clean attempts).
+if {[info exists ::env(FLOW_ECO_ROUTE_DIR)]} {
+  set dir $::env(FLOW_ECO_ROUTE_DIR)
+  file mkdir $dir
+  file copy -force $edited $dir/2_edit.odb
+  write_names $dir/2_open_nets.txt $open_names
+  foreach stale [glob -nocomplain $dir/3_*] { file delete -force $stale }
+  set ::env(ECO_OUTPUT)  $dir
+  set ::env(ECO_THREADS) [thread_count]
+  set scripts [file dirname [info script]]
+  exec tclsh [file join $scripts route_attempts.tcl] > $dir/3_route.log 2>@1
+  puts [exec cat $dir/3_route_attempts.rpt]
+  file copy -force $dir/3_route.odb $::env(FLOW_OUTPUT)
+  puts "eco: [file tail $::env(FLOW_OUTPUT)] written; timing on its wires is reported by the final stage"
+  return
 }
 
 set input    $edited

@@ -108,7 +108,17 @@ but slowed the top's clock trunk that runs there and broke the flat skew
 channel (40e). No single `make signoff` from an empty build folder has
 finished, and a rebuilt GDS differs from the one that sign-off judged in its
 header's date, so the tile's GDS must not be rebuilt without a new tile run
-(run 40, section 6). Release 1.0 is not stated: `signoff run --release` was
+(run 40, section 6). Two `make signoff` runs from an empty build folder have now finished their
+tile (runs 42 and 44) and one its cluster and ECO revision (run 44, on commit
+`fae9c66`); none passed. Run 44's tile misses setup by 10.2 ps at SS on one
+buffer-manager path, has one routing-check marker and two pins 3 ps over the
+slew limit; its cluster passes setup (+48.1 ps) and hold (+5.0 ps) but fails
+one routing-check marker, one DRC corner-to-corner spacing and the level
+check on the tile, and its ECO revision the same (`runs/44-clean-make-signoff.rst`,
+`signoff/pending`). The figures in the tables above are still those of runs
+33, 40 and 41, which were built stage by stage and whose databases were not
+kept. The clean rebuilds differ from each other, and the cause is not found.
+Release 1.0 is not stated: `signoff run --release` was
 not run, the flat setup miss stands, and the clean run has not finished.
 
 How the cluster was closed this far: the tree stage adds no dummy loads,
