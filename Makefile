@@ -116,22 +116,29 @@ bench:
 # Each level's sign-off is a target of its own, so that under 'make -j3 signoff' the tile is
 # judged while the cluster is built, and the cluster while its ECO revision is built. A level
 # is judged after the level below it, since its 'levels' check reads that level's result.
-# The scripts run on with -k, so that a miss of the base does not leave the ECO's unrun.
+# A level's verdict is kept in build/signoff/NAME.rc and does not stop the next level from
+# being judged; 'make signoff' then fails if any level or script failed, naming each.
 .PHONY: signoff-tile signoff-cluster signoff-eco signoff-scripts
 
+signoff_level = rm -f build/signoff/$(2).rc; mkdir -p build/signoff; \
+                signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(2); echo $$? > build/signoff/$(2).rc
+
 signoff-tile: tile
-	signoff run signoff/tile.toml -j $(THREADS) --out build/signoff/tile
+	$(call signoff_level,tile,tile)
 
 signoff-cluster: signoff-tile cluster-gds
-	signoff run signoff/cluster.toml -j $(THREADS) --out build/signoff/cluster
+	$(call signoff_level,cluster,cluster)
 
 signoff-eco: signoff-cluster eco-gds
-	signoff run signoff/cluster_eco.toml -j $(THREADS) --out build/signoff/cluster_eco
+	$(call signoff_level,cluster_eco,cluster_eco)
 
 signoff-scripts: signoff-cluster signoff-eco
-	$(MAKE) -k -j2 scan-sim-tile scan-sim-cluster cluster-checks eco-checks
+	rm -f build/signoff/scripts.rc; $(MAKE) -k -j2 scan-sim-tile scan-sim-cluster cluster-checks eco-checks; echo $$? > build/signoff/scripts.rc
 
 signoff: signoff-tile signoff-cluster signoff-eco signoff-scripts
+	@fail=0; for name in tile cluster cluster_eco scripts; do \
+	  rc=$$(cat build/signoff/$$name.rc 2>/dev/null || echo missing); echo "signoff $$name: exit $$rc"; \
+	  [ "$$rc" = 0 ] || fail=1; done; exit $$fail
 
 # ----------------------------------------------------------------------------
 # Layout pictures, committed under doc/images
