@@ -92,7 +92,7 @@ build/tile/3_place.odb build/tile/scan_chains.rpt &: $(call src,build/tile/2_flo
 	  $(OPENROAD) -log build/tile/3_place.log flow/scripts/place.tcl
 
 TILE_STAGE = FLOW_SDC=constraints/tile.sdc FLOW_REPORTS=build/tile FLOW_HOLD_MARGIN=10 FLOW_LAYER_ADJUSTMENT=0.25 \
-             FLOW_SETUP_MARGIN=10 FLOW_GATE_SPAN=25
+             FLOW_SETUP_MARGIN=10 FLOW_GATE_SPAN=25 FLOW_USEFUL_SKEW=5
 
 build/tile/4_cts.odb: $(call src,build/tile/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/report_stage.tcl \
                       constraints/tile.sdc)

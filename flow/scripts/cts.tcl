@@ -116,6 +116,16 @@ if {[info exists ::env(FLOW_TREE_ONLY)]} {
 
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+# Registers that still capture too early for their paths get a later clock (useful_skew.tcl).
+if {[info exists ::env(FLOW_USEFUL_SKEW)] && $::env(FLOW_USEFUL_SKEW) > 0} {
+  source [file join [file dirname [info script]] useful_skew.tcl]
+  if {[useful_skew $::env(FLOW_USEFUL_SKEW) 25 10 BUFx4_ASAP7_75t_L 12 3] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    report_register_arrivals slow
+    repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+  }
+}
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 
 detailed_placement
