@@ -289,7 +289,8 @@ if {[info exists ::env(FLOW_ECO_ROUTE_DIR)]} {
   puts [exec cat $dir/3_route_attempts.rpt]
   file copy -force $dir/3_route.odb $::env(FLOW_OUTPUT)
   puts "eco: [file tail $::env(FLOW_OUTPUT)] written; timing on its wires is reported by the final stage"
-  return
+  # The stage is a script, not a procedure, so it ends the session here.
+  exit
 }
 
 set input    $edited
