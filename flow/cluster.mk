@@ -2,7 +2,9 @@
 # cluster.mk : cluster scan, clock tree, routing, views and checks
 # ============================================================================
 
-CLUSTER_THREADS      := 4
+# The top's stages run on 8 threads, as the tile's do: its detailed route took 88 minutes on 4
+# (run 44), most of a make signoff. The count is pinned, since the router's result follows it.
+CLUSTER_THREADS      := 8
 CLUSTER_OPENROAD      = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
 
 # Views of the hardened tile
