@@ -91,8 +91,12 @@ build/tile/3_place.odb build/tile/scan_chains.rpt &: $(call src,build/tile/2_flo
 	FLOW_INPUT=$< FLOW_OUTPUT=build/tile/3_place.odb FLOW_SDC=constraints/tile.sdc FLOW_REPORTS=build/tile FLOW_DENSITY=0.60 $(TILE_SCAN) \
 	  $(OPENROAD) -log build/tile/3_place.log flow/scripts/place.tcl
 
+# FLOW_USEFUL_SKEW: registers whose setup slack after the tree's repair is under this margin (ps)
+# get a later clock leaf when their own paths allow it (useful_skew.tcl). At 5 ps (run 47) the
+# routed tile missed by 13.3 ps on count[47], which had 5 ps at the tree; at 25 ps (run 48) the
+# routed tile met setup with 10.3 ps before its ECO stage.
 TILE_STAGE = FLOW_SDC=constraints/tile.sdc FLOW_REPORTS=build/tile FLOW_HOLD_MARGIN=10 FLOW_LAYER_ADJUSTMENT=0.25 \
-             FLOW_SETUP_MARGIN=10 FLOW_GATE_SPAN=25 FLOW_USEFUL_SKEW=5
+             FLOW_SETUP_MARGIN=10 FLOW_GATE_SPAN=25 FLOW_USEFUL_SKEW=25
 
 build/tile/4_cts.odb: $(call src,build/tile/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/report_stage.tcl \
                       constraints/tile.sdc)

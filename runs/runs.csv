@@ -39,3 +39,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 44,2026-12-22,tile,signoff,-10.2,-11.9,2.4,,1,37309,4968.4,make -k -j3 signoff from an empty build folder on fae9c66: tile sign-off FAIL (26 pass): setup -10.2 ps at SS (u_bufmgr count[59]); 1 routing-check marker on scan_in_buffered_1; 2 pins 3 ps over slew
 44,2026-12-22,cluster,signoff,48.1,0.0,5.0,,1,17774,2721.5,same build: fix stage stopped on run 38c's marker pairs (dropped); cluster sign-off FAIL (27 pass): 1 routing-check marker (net4065 and scan_enable_leaf_28_net); 1 DRC M3.S.6; levels (the tile fails); ECO revision the same (28 pass); project scripts not run
 45,2026-12-22,tile,eco,,,,,0,,,probe on run 44's routed tile: sizing after swaps left setup at -10.2 ps; slew repaired by 2 buffers; check rounds found and cleared sign-off's marker (second check stopped for memory); not signed off
+46,2026-12-22,tile,eco,-15.6,-48.2,3.6,,0,,,make -k -j3 signoff from an empty build folder on ef36a84 (new machine): tree -14.2 ps; global route -45.9 ps (estimate); routed -15.6 ps SS before the ECO stage on u_bufmgr count[59]; ECO stage routed clean (check rounds 10; 1; 0) then stopped on a return outside a procedure (fixed in c45b508); not signed off
+46a,2026-12-22,tile,cts,-26.9,,8.1,,,,,probe on run 46's placement: tree-stage setup repair with a 30 ps margin ended at -26.9 ps against -14.2 ps without; stopped
+46b,2026-12-22,tile,route,,,,,,,,probe: the router's checker over the whole routed tile of run 46 on 4 threads grew to 25.3 GB in its set-up and was killed for memory; whole-die check dropped
+47,2026-12-22,tile,signoff,-13.3,-35.1,3.2,,0,37364,4974.7,make -k -j3 signoff on 73cf8c8 from run 46's placement: later clock leaf at 5 ps margin (9 buffers); tree met; global route -33.6 ps; tile sign-off FAIL (25 pass): setup -13.3 ps SS on 6 endpoints (count[47]); drc and lvs failed on a GDS streamed with a layer file copied from a folder of another depth (rebuilt; not judged again); routing check and slew pass
