@@ -105,21 +105,36 @@ included, where sign-off's view of the top passes it by 73 ps. Rebuilding the
 far chains along the channel between the tile rows fixed it (+8.6 ps, 38c)
 but slowed the top's clock trunk that runs there and broke the flat skew
 (106.0 ps), and routing the last span again on M4 to M7 found no path in the
-channel (40e). No single `make signoff` from an empty build folder has
-finished, and a rebuilt GDS differs from the one that sign-off judged in its
-header's date, so the tile's GDS must not be rebuilt without a new tile run
-(run 40, section 6). Two `make signoff` runs from an empty build folder have now finished their
-tile (runs 42 and 44) and one its cluster and ECO revision (run 44, on commit
-`fae9c66`); none passed. Run 44's tile misses setup by 10.2 ps at SS on one
-buffer-manager path, has one routing-check marker and two pins 3 ps over the
-slew limit; its cluster passes setup (+48.1 ps) and hold (+5.0 ps) but fails
-one routing-check marker, one DRC corner-to-corner spacing and the level
-check on the tile, and its ECO revision the same (`runs/44-clean-make-signoff.rst`,
-`signoff/pending`). The figures in the tables above are still those of runs
-33, 40 and 41, which were built stage by stage and whose databases were not
-kept. The clean rebuilds differ from each other, and the cause is not found.
-Release 1.0 is not stated: `signoff run --release` was
-not run, the flat setup miss stands, and the clean run has not finished.
+channel (40e). Two `make signoff` runs from an empty build folder have
+finished their tile (runs 42 and 44), a third one on run 46's placement
+(run 47), and one its cluster and ECO revision (run 44, on commit
+`fae9c66`); none passed. Run 44's cluster passes setup (+48.1 ps) and
+hold (+5.0 ps) but fails one routing-check marker, one DRC corner-to-corner
+spacing and the level check on the tile, and its ECO revision the same
+(`runs/44-clean-make-signoff.rst`, `signoff/pending`).
+
+The tile's setup miss of the clean rebuilds (runs 42 and 44: -8.9 and
+-10.2 ps at SS on `u_bufmgr/count[59]`) has its cause in the clock tree: the
+launch register sits behind a clock gate and arrives at 303 ps, the capture
+register on the free tree at 240 ps, so that the path loses 63 ps to skew.
+The tree stage now gives registers that still capture too early after its
+setup repair a later clock leaf, one BUFx4 on a leaf of their own, where
+their own launched paths keep 35 ps (`flow/scripts/useful_skew.tcl`,
+`runs/46-useful-skew.rst`). From the same placement: without it the routed
+tile missed by 15.6 ps (run 46); at a margin of 5 ps by 13.3 ps at sign-off
+on another counter bit (run 47); at 25 ps, the committed setting, the routed
+tile met setup with +10.3 ps before its ECO stage (run 48, commit
+`50cbad4`). That stage then stopped on one marker of the router's own
+check that sign-off's routing check does not report; its last route, taken
+by hand, gave SIGNOFF FAIL on one check only: 5 pins 2.6 ps over the slew
+limit at FF (setup +10.3 ps at SS, hold +3.1 ps at FF, routing, DRC and LVS
+pass). The cluster has not yet been built
+on that tile, and no `make signoff` on `50cbad4` has been run.
+
+The figures in the tables above are still those of runs 33, 40 and 41, which
+were built stage by stage and whose databases were not kept. Release 1.0 is
+not stated: `signoff run --release` was not run, the flat setup miss stands,
+and no clean run has passed.
 
 How the cluster was closed this far: the tree stage adds no dummy loads,
 feeds far clock buffers through repeaters and balances the roots to the
