@@ -123,14 +123,20 @@ build/tile/5_route.odb: $(call src,build/tile/5_1_grt.odb flow/scripts/detail_ro
 # marker and its round cleared it; the second check was stopped for memory).
 # Sizing and hold buffers (run 31) rerouted 115 nets, and the router does not hold new wires to
 # the corner-spacing rule against frozen nets: sign-off's routing check found 15 markers.
+# Run 48's routed tile had 5 pins up to 322.6 ps at FF (311 ps at SS) on one net of 60 loads
+# whose own wire set the slew, which repair_design left as it was: such nets are now split by
+# location (eco_slew_split.tcl) when a load is within 10 ps of the limit at either corner.
 TILE_ECO_SEQUENCE    := vt_swap,sizeup
 TILE_ECO_SLEW_MARGIN := 3
+TILE_ECO_SPLIT_MARGIN := 10
 build/tile/5_3_eco.odb: $(call src,build/tile/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_frozen.tcl \
+                        flow/scripts/eco_slew_split.tcl \
                         flow/scripts/tile_eco.tcl flow/scripts/route_attempts.tcl flow/scripts/route_check.tcl \
                         flow/scripts/report_stage.tcl \
                         constraints/tile.sdc)
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(TILE_STAGE) FLOW_SIGNAL_LAYERS=M2-M6 FLOW_CLOCK_LAYERS=M4-M6 FLOW_ECO_HALO=-1 \
 	  FLOW_ECO_SEQUENCE=$(TILE_ECO_SEQUENCE) FLOW_ECO_HOLD=0 FLOW_ECO_DESIGN=1 FLOW_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) \
+	  FLOW_ECO_SPLIT_MARGIN=$(TILE_ECO_SPLIT_MARGIN) \
 	  FLOW_ECO_ROUTE_DIR=build/tile/5_3_eco_route \
 	  FLOW_ECO_HOOK=flow/scripts/tile_eco.tcl $(OPENROAD) -log build/tile/5_3_eco.log flow/scripts/eco.tcl
 

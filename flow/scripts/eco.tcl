@@ -90,6 +90,14 @@ global_route -start_incremental
 # A level's own edits, such as the top's clock balance or the tile's scan-input buffers
 if {[info exists ::env(FLOW_ECO_HOOK)]} { source $::env(FLOW_ECO_HOOK) }
 
+# Nets whose own wire sets a load's slew at some corner are split where FLOW_ECO_SPLIT_MARGIN
+# (ps under the limit) is set (eco_slew_split.tcl). This comes first, while every net still has
+# its routed parasitics: a net that repair_design has changed is timed without them (EST-0027),
+# and a probe that split after it read 329 ps on a repair buffer's new net of 77 loads.
+if {$repair && [info exists ::env(FLOW_ECO_SPLIT_MARGIN)]} {
+  source [file join [file dirname [info script]] eco_slew_split.tcl]
+}
+
 # Slew, capacitance and fanout are repaired on the routed parasitics where FLOW_ECO_DESIGN = 1.
 # FLOW_ECO_SLEW_MARGIN (percent, default 10) sets how far below the limit a pin's slew is held.
 if {$repair && [info exists ::env(FLOW_ECO_DESIGN)] && $::env(FLOW_ECO_DESIGN)} {

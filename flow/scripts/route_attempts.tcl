@@ -139,9 +139,20 @@ if {[llength $pairs]} {
 # no marker beside a routed net.
 set rounds [expr {[info exists ::env(ECO_CHECK_ROUNDS)] ? $::env(ECO_CHECK_ROUNDS) : 4}]
 set blockages $output/3_blockages.txt
+file delete -force $output/3_markers_left.txt
 file delete -force $blockages
 close [open $blockages w]
+# A marker that the check finds again, unchanged, after a round routed both of its nets with
+# every other net frozen is the router's own result for that pair, as the base's full route
+# leaves such corner-spacing markers between two of its own nets in the same boxes (run 48's
+# tile: 11 of them in the last check, and u_bank/_1808_ against u_bank/net3860 on M3 unchanged
+# through checks 2 to 5, where sign-off's routing check and DRC passed the database). When every
+# marker left is of that kind, the rounds end and the markers are listed in the report and in
+# 3_markers_left.txt for sign-off's routing check to judge; any other marker left after the
+# last round stops the stage.
 set clean 0
+set previous {}
+set last_nets {}
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   write_names $output/3_check_nets.txt $open_names
   set ::env(CHECK_DB)      $routed
@@ -158,6 +169,22 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     set clean 1
     break
   }
+  set stuck 1
+  foreach marker $markers {
+    if {$marker ni $previous} { set stuck 0; break }
+    foreach entry [lrange $marker 5 end] {
+      if {[lindex $entry 0] ni $last_nets} { set stuck 0 }
+    }
+  }
+  if {$stuck} {
+    puts $log [format "%-8s %-6s %-8d %-8s %s" check$round - [llength $markers] - \
+      "unchanged after both nets were routed again: left to sign-off's routing check"]
+    foreach marker $markers { puts $log "  left: $marker" }
+    write_names $output/3_markers_left.txt $markers
+    set clean 1
+    break
+  }
+  set previous $markers
   if {$round > $rounds} {
     puts $log [format "%-8s %-6s %-8d %-8s %s" check$round - [llength $markers] - "markers left"]
     break
@@ -180,6 +207,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   close $file
   set nets [lsort -unique $nets]
   if {[llength $nets] == 0} { close $log; error "eco_route: check $round names only clock nets" }
+  set last_nets $nets
   set result $output/3_round$round.odb
   file delete -force $result
   write_names $output/3_open.txt $nets
