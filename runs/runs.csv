@@ -44,3 +44,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 46b,2026-12-22,tile,route,,,,,,,,probe: the router's checker over the whole routed tile of run 46 on 4 threads grew to 25.3 GB in its set-up and was killed for memory; whole-die check dropped
 47,2026-12-22,tile,signoff,-13.3,-35.1,3.2,,0,37364,4974.7,make -k -j3 signoff on 73cf8c8 from run 46's placement: later clock leaf at 5 ps margin (9 buffers); tree met; global route -33.6 ps; tile sign-off FAIL (25 pass): setup -13.3 ps SS on 6 endpoints (count[47]); drc and lvs failed on a GDS streamed with a layer file copied from a folder of another depth (rebuilt; not judged again); routing check and slew pass
 48,2026-12-22,tile,signoff,10.3,0.0,3.1,,0,37372,4973.8,run 47's placement with later clock leaves at a 25 ps margin (12 buffers; committed as 50cbad4): routed +10.3 ps before the ECO stage; ECO check rounds 14; 2; 3; 1; 1 left and the stage stopped; round 4's route taken by hand: tile sign-off FAIL (28 pass) on electrical only: 5 pins up to 322.6 ps at FF (limit 320); routing; DRC and LVS pass
+49a,2026-12-23,tile,eco,10.3,0.0,3.1,,0,37379,4974.7,probe: ECO stage of 67a9e55 on run 48's route: 3 nets split for slew (9 buffers); check rounds 19; 2; 3; 1 unchanged marker left to sign-off; signoff run --only routing;electrical;timing passed (setup +10.3 ps SS; hold +3.1 ps FF; no pin over slew)

@@ -1,0 +1,68 @@
+.. ============================================================================
+.. 49-clean-make-signoff.rst : the tile ECO stage's slew split and marker rule, and a clean make signoff
+.. ============================================================================
+
+==========================================================================
+Run 49: clean make signoff on 67a9e55
+==========================================================================
+
+1 What was run
+==============
+
+* Probe 49a: the tile's ECO stage of commit ``67a9e55`` on run 48's routed
+  tile (``5_route.odb`` of run 48, in a scratch folder), then its final stage
+  and ``signoff run --only routing,electrical,timing`` (section 2).
+* Run 49: ``make -k -j3 signoff`` on commit ``67a9e55`` from an empty build
+  folder, 8 threads a stage, started 00:42 (section 3).
+
+2 Probe 49a: the ECO stage's two open points
+============================================
+
+Run 48 left two points in the tile's ECO stage: 5 pins up to 322.6 ps at FF
+against the 320 ps limit, and one marker of the router's checker that four
+check rounds did not clear, so that the stage stopped.
+
+Slew. The five pins are loads of ``u_router/u_input_w/_0672_`` (64 loads)
+behind an INVx11: 37 ps at its output at FF and 322.6 ps at
+``u_router/u_input_w/_1007_/A`` (311.0 ps at SS), so the net's own wire sets
+the slew. ``repair_design`` on the routed database rebuffers from wire-load
+models (EST-0027) and found the net without changing it. The stage now splits
+every net with a load within 10 ps of the limit at either loaded corner by
+location, each group of at most 30 loads behind a BUFx6f at its centre
+(``flow/scripts/eco_slew_split.tcl``), before ``repair_design``, while every
+net still has its routed parasitics. A first try that split after
+``repair_design`` read 329 ps on a repair buffer's new net, which had no
+parasitics, and was stopped. On run 48's route it split three nets
+(``u_bufmgr/_00657_``, 5 loads, 315.1 ps; ``u_mac/net4564``, 101 loads,
+332.8 ps; ``u_router/u_input_w/_0672_``, 64 loads, 322.7 ps) with 9 buffers,
+and ``repair_design`` then found no violation.
+
+Marker. The check rounds went 19, 2, 3, 1: the last marker, a corner
+spacing on M3 between ``u_bank/_1808_`` and ``u_bank/net3860`` at 79.794,
+50.279 um, stood unchanged after round 3 had routed both nets again with every
+other net frozen, as in run 48's checks 2 to 5. The base's own full route
+leaves markers of that kind between two of its nets in the same boxes (11 in
+the last check), and sign-off's routing check passed run 48's database with
+this one in it. The rule of ``route_attempts.tcl`` is now: when every marker
+that a check finds is one that the previous check found, and the previous
+round routed both of its nets, the rounds end and the markers are listed in
+the report and in ``3_markers_left.txt`` for sign-off's routing check to
+judge; any other marker left after the last round still stops the stage.
+
+Result of the probe (run 48's route, stage of ``67a9e55``, then the final
+stage):
+
+=================================  ==========================  ==========================
+Figure                             Run 48 (round 4 by hand)    Probe 49a
+=================================  ==========================  ==========================
+ECO cells added                    6                           13 (4 scan-input, 9 split)
+Setup, SS                          +10.3 ps                    +10.3 ps (sign-off)
+Hold, FF                           +3.1 ps                     +3.1 ps (sign-off)
+Worst slew, any corner (flow)      322.6 ps at FF              under 300 ps (no pin over)
+Sign-off electrical                FAIL, 5 pins at FF          PASS (13 of 13)
+Sign-off routing                   PASS                        PASS (6 of 6), the marker left
+ECO stage                          stopped                     ended (rc 0)
+=================================  ==========================  ==========================
+
+``signoff run --only`` is no sign-off: the rest of the tile's checks come
+from run 49.
