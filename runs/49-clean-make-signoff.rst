@@ -66,3 +66,54 @@ ECO stage                          stopped                     ended (rc 0)
 
 ``signoff run --only`` is no sign-off: the rest of the tile's checks come
 from run 49.
+
+3 Run 49: the tile
+==================
+
+``make -k -j3 signoff`` on commit ``67a9e55`` from an empty build folder
+(the folder of runs 46 to 48 was moved aside), 8 threads a stage. Synthesis
+and placement gave the same netlist and the same placement report as runs 46
+to 48 (compared byte for byte), and the tree stage's log matched run 48's up
+to the first difference in the later clock leaves' order of report lines. The
+detailed route did not: its slews and the ECO stage's check rounds differ
+from run 48's route, so the router's result depends on more than its inputs
+and thread count (noticed, not traced).
+
+Stage times (start of the next stage; the probe's ECO stage ran beside the
+tile's placement and tree, and the cluster of probe 49b beside its route):
+
+=========================================  ==========
+Stage                                      Wall time
+=========================================  ==========
+Tile synthesis and floorplan               2 min
+Tile placement                             15 min
+Tile clock tree (with the later leaves)    29 min
+Tile global route                          16 min
+Tile detailed route                        71 min
+Tile ECO stage                             15 min
+Tile final, GDS, picture and views         3 min
+Tile sign-off (-j 8)                       19 min
+=========================================  ==========
+
+ECO stage: 13 cells added (4 scan-input buffers, 9 buffers that split
+``u_bufmgr/_00657_``, ``u_mac/net4564`` and ``u_router/u_input_w/_0672_``,
+at 314.7, 312.2 and 322.2 ps before), no swap, resize or move; route
+attempts 1 (one marker, one net reopened) and 2 (clean, taken); check rounds
+8 markers, then none.
+
+Tile sign-off: **SIGNOFF PASS**, 29 checks passed (frozen, antenna,
+rebuilt, levels and faults not applicable).
+
+=================================  ==========================  ==========================
+Figure                             Run 48 (by hand)            Run 49 (clean)
+=================================  ==========================  ==========================
+Setup, SS                          +10.3 ps                    +4.6 ps (buffer[0] to count[49])
+Hold, FF                           +3.1 ps                     +1.4 ps
+Slew                               5 pins over at FF           none; worst 299.2 ps at SS
+Clock slew, TT                     51.4 ps                     51.4 ps (limit 60)
+Port skew, clk at SS               pass                        28.6 ps (limit 58.8)
+Routing check, DRC, LVS            pass                        pass
+IR drop, VDD / VSS                 0.49% (worst rail)          0.35% / 0.50%
+Cells, cell area                   37,372, 4,973.8 um2         37,380, 4,974.8 um2
+Verdict                            FAIL (electrical)           PASS
+=================================  ==========================  ==========================
