@@ -73,11 +73,13 @@ from run 49.
 ``make -k -j3 signoff`` on commit ``67a9e55`` from an empty build folder
 (the folder of runs 46 to 48 was moved aside), 8 threads a stage. Synthesis
 and placement gave the same netlist and the same placement report as runs 46
-to 48 (compared byte for byte), and the tree stage's log matched run 48's up
-to the first difference in the later clock leaves' order of report lines. The
-detailed route did not: its slews and the ECO stage's check rounds differ
-from run 48's route, so the router's result depends on more than its inputs
-and thread count (noticed, not traced).
+to 48 (compared byte for byte), and the tree stage chose the same later
+clock leaves as run 48 (its lines compared), but its report differs by
+0.1 ps of hold at FF, and the global route by one cell (37,367 against
+37,366), from run 48, which ran the same scripts from commit ``c45b508`` with
+the margin given on the command line. From there the routes differ: the
+slews and the ECO stage's check rounds are not run 48's. Whether the tree
+stage repeats exactly on one commit was not tested.
 
 Stage times (start of the next stage; the probe's ECO stage ran beside the
 tile's placement and tree, and the cluster of probe 49b beside its route):
