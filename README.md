@@ -11,7 +11,8 @@ and the cluster is the second level.
 
 <img src="doc/images/tile/6_final.png" width="420" alt="Routed tile">
 
-The picture shows the routed tile of run 33 (145.16 x 104.16 um) without
+The picture shows the routed tile of run 49 (145.16 x 104.16 um; a clean
+`make signoff` on commit `67a9e55`) without
 fill, its cells coloured by unit: the instruction SRAM (IMEM) at the
 south-west and the two SRAMs of bank A (A0, A1) and of bank W (W0, W1) in two
 columns. Grey cells are the buffers that the flow added at the tile's top
@@ -26,8 +27,9 @@ and its clock tree in red.
 The table gives each target of the specification with the figure measured so
 far and the run that made it. Runs are recorded in `runs/` (`runs/runs.csv`
 and one record each), and `signoff run` figures in `runs/signoff.csv`. The
-tile's figures come from run 33 (the routed tile of run 13 taken through the
-ECO stage of commit `6d3cb28`, with `signoff run --record`). The cluster's
+tile's figures come from run 49: `make -k -j3 signoff` on commit `67a9e55`
+from an empty build folder, whose tile signed off (SIGNOFF PASS, 29 checks;
+`runs/49-clean-make-signoff.rst`). The cluster's
 figures come from run 40: run 36's routed top (the tree, routing and
 threshold swaps of commit `47d487a` on run 28's placement, against run 33's
 tile) taken through the fix stage of commit `01a7d85` with the routing-check
@@ -46,12 +48,13 @@ estimate.
 | MAC busy in a burst | 100% | 100% (4 lanes) | tile bench `mac`, `core_mac` |
 | Ingress beats | 100% | 100% | cluster bench `workload` |
 | Egress beats | 100% | 100% | cluster bench `workload` |
-| Main clock, tile, SS with 5% OCV | 1,176 ps, slack >= 0 | +5.4 ps routed | run 33, tile sign-off |
-| Hold at FF, tile, uncertainty 8 ps | slack >= 0 | +4.3 ps routed | run 33, tile sign-off |
-| Tile cells | about 24,000 placed (plan) | 36,142 synthesized, 35,046 placed, 37,507 routed; the plan is corrected per unit in the specification, section 3.1 | runs 13, 33 |
+| Main clock, tile, SS with 5% OCV | 1,176 ps, slack >= 0 | +4.6 ps routed | run 49, tile sign-off |
+| Hold at FF, tile, uncertainty 8 ps | slack >= 0 | +1.4 ps routed | run 49, tile sign-off |
+| Tile cells | about 24,000 placed (plan) | 36,124 synthesized, 35,069 placed, 37,380 routed (run 49; runs 13 and 33 gave 36,142, 35,046 and 37,507); the plan is corrected per unit in the specification, section 3.1 | run 49 |
 | Tile outline | about 1.4:1, 54% | 145.16 x 104.16 um (1.39:1), 54.2% placed, 56.5% routed | run 13 |
-| Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck); routing check clean | run 33, tile sign-off |
-| Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | both pass | run 33, tile sign-off |
+| Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck); routing check clean | run 49, tile sign-off |
+| Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | port skew 28.6 ps at SS, clock slew 51.4 ps at TT | run 49, tile sign-off |
+| Tile slew | 320 ps, the cells' Liberty limit | no pin over; worst 299.2 ps at SS | run 49, tile sign-off |
 | Cluster top cells | about 12,000 (plan) | 9,882 synthesized, 18,018 routed (6,040 logic, 3,209 scan, 638 clock tree, 5,593 hold, 1,947 long-wire and slew repair, 278 port buffers, 313 tie cells; no dummy loads, no buffer without loads; `make cell-census`) | run 38, kept by run 40 |
 | Cluster DRC and LVS | clean | clean: the kit's deck on sign-off's 322 of 1,608 windows (the same windows held run 38's 21 corner-to-corner spacings), sign-off's routing check, and LVS (metal traced to the cell pins, as the kit has no deck) | run 40, cluster sign-off |
 | Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 29 placement, kept by runs 36 to 40 |
@@ -89,7 +92,7 @@ router pipeline (`make model`); both self-checking benches with all four
 figures at their targets; coverage (98.8% of lines and 98.3% of branches at
 the tile, 99.0% and 98.6% at the cluster) and mutants (30 of 30 and 20 of 20
 caught at both levels), both in CI; the constraints of both levels in both
-modes; the tile, signed off (SIGNOFF PASS, run 33), with its abstract and its
+modes; the tile, signed off from an empty build folder (SIGNOFF PASS, run 49 on `67a9e55`; earlier run 33), with its abstract and its
 three timing views; the base cluster, signed off (SIGNOFF PASS, run 40: setup,
 hold, slew, clocks, routing check, DRC, LVS, IR drop, the gate-level runs and
 the tile's own run); the ECO revision as a script on the routed cluster, with
