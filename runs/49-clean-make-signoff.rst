@@ -119,3 +119,24 @@ IR drop, VDD / VSS                 0.49% (worst rail)          0.35% / 0.50%
 Cells, cell area                   37,372, 4,973.8 um2         37,380, 4,974.8 um2
 Verdict                            FAIL (electrical)           PASS
 =================================  ==========================  ==========================
+
+4 Probe 49b: the cluster on probe 49a's tile
+============================================
+
+While run 49's tile routed, the cluster of commit ``67a9e55`` was built in
+the scratch folder of probe 49a on that probe's tile (its final stage, views
+and GDS made there), at 8 threads, so as to read the top's classes before run
+49 reached them. Its tile route is not run 49's, so its figures are not run
+49's either.
+
+* Floorplan to the end of the detailed route: 02:36 to 04:30 (the detailed
+  route about 80 minutes, beside run 49's tile route); threshold swaps 21
+  minutes; fix stage 9 minutes: 17 cells (7 buffers at the tiles'
+  ``scan_out[9]``, 10 hold buffers), 29 nets, route attempts clean, check
+  rounds 1 marker, then none; final and GDS at 05:07.
+* ECO revision: 67 nets, attempts clean, check rounds 2, 1, then none. Its
+  make was stopped after the route, to leave the cores to run 49.
+* ``signoff run --only routing,slack,electrical,clocks,drc`` on the cluster
+  (no sign-off): electrical, slack, clocks and routing pass (run 44's
+  routing-check marker class did not appear); the DRC result is given in
+  section 6.
