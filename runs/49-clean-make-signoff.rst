@@ -140,3 +140,105 @@ and GDS made there), at 8 threads, so as to read the top's classes before run
   (no sign-off): electrical, slack, clocks and routing pass (run 44's
   routing-check marker class did not appear); the DRC result is given in
   section 6.
+
+5 Run 49: the cluster
+=====================
+
+Stage times (start of the next stage):
+
+=========================================  ==========
+Stage                                      Wall time
+=========================================  ==========
+Cluster floorplan, placement, scan, tree   12 min
+Cluster route (global route, repair and
+detailed route; 83 min of detailed route)  108 min
+Cluster threshold swaps                    21 min
+Cluster fix stage (edit and route)         8 min
+Cluster final and GDS                      8 min
+ECO revision: edit, route, final, GDS      about 16 min
+Cluster sign-off (-j 8)                    from 05:50
+=========================================  ==========
+
+Fix stage: 21 cells, 34 nets; route attempts clean, the first check found
+no marker. Flow figures of the final stage (functional mode): setup +36.2 ps
+at SS, hold -0.4 ps at SS and +7.6 ps at FF; 17,922 cells, 2,724.2 um2.
+
+The project's scripts were started by hand on run 49's build at 05:52, beside
+the cluster's sign-off, with ``make -k -j2 scan-sim-tile scan-sim-cluster
+cluster-checks`` (the targets that ``make signoff`` runs after the ECO
+revision's sign-off), so as to read them within the session:
+
+=================================  ==========================================
+Script                             Run 49
+=================================  ==========================================
+Reset check, both levels           PASS (68 control outputs over 400 cycles)
+Scan shift, tile and cluster       PASS (cluster: 80 chains, 41,820 flops)
+Channels                           PASS (11.656 um between columns, 10.320 between rows)
+SLVT share                         PASS (top 0.6%, flat 3.3%, tile 3.5%)
+Flat timing at SS                  PASS: setup +8.4 ps, hold +23.6 ps
+Flat timing at FF                  FAIL: hold -2.6 ps on 2 endpoints (tns -3.6 ps)
+=================================  ==========================================
+
+The flat setup miss of runs 38 to 44 (``scan_in[35]`` into ``u_tile_0_3``,
+-31.6 ps) is gone: the fix stage's repeaters of commit ``fae9c66`` are in
+this build, and flat setup at SS reads +8.4 ps. The flat hold misses are
+``scan_in[8]`` into ``u_tile_0_0/u_bufmgr/last[61]`` (-2.6 ps) and
+``scan_in[48]`` into ``u_tile_1_0`` (-0.9 ps), the first scan flop of a chain
+in each: the path passes four of the tile's own hold buffers and meets a
+capture clock of 456.6 ps inside the tile, against an input launched from the
+mean arrival of 378.2 ps. This is the class that the flat view reads 4 to
+6 ps worse than the tile's own timing view.
+
+Cluster sign-off, as far as it ran (``signoff run signoff/cluster.toml -j 8``
+from ``make signoff``, started 05:50): 25 checks passed (lock, design, bench,
+size, structure, equiv, coverage, placement, crossings, grid, gatesim,
+parasitics, electrical, slack, corners, rtl, power, constrained, exceptions,
+macros, sdc, routing, ir, lvs, mutants), and clocks failed:
+
+::
+
+  FAIL  clocks       15 of 16 items passed, 744 s
+          fail port_skew/func/SS/clk: 0.060509 ns (at most 0.0588),
+          u_ingress/fifo[436]$_DFF_P_/CLK at 0.697, mean 0.6365;
+          1 of 200 port registers over
+
+Its DRC (the kit's deck over sign-off's 322 windows) had finished 140
+windows when the session's work ended at 06:40, so DRC, levels and goals were
+not judged and no verdict line was written. The worst slacks in its timing
+reports: setup +59.2 ps at SS, hold +8.9 ps at FF (functional mode). IR
+drop: VDD 0.98%, VSS 1.11%.
+
+Flat skew (``make check-cluster-skew``, by hand as above): clk 112.6 ps at
+SS, **FAIL** against 100 ps (top registers 607.7 to 720.3 ps, the latest
+``u_reset/tile_rst_n[1]``; tile registers 610.7 to 693.9 ps); ring_clk
+84.2 ps; at FF 84.9 and 84.6 ps.
+
+Cause of both clock misses. The threshold-swap stage balances each tree
+flat, a pass at a time, for at most 12 passes (``cluster_vt_balance.tcl``).
+On clk its passes took about 7 ps each and it stopped at the twelfth at
+109.6 ps against its 85 ps target, without an error::
+
+  clk       pass 12  sinks   610.7 ..   723.3 ps, skew  112.7 ps
+  clk       after balance: sinks   610.7 ..   720.3 ps, skew  109.6 ps (target 85)
+
+The late leaves that it left are those of the top's reset and ingress
+registers, and ``u_ingress/fifo[436]`` is one of the ingress's port
+registers. The next step is to let the balance run until it meets its target
+or has no cell left to swap, and to stop the stage when the target is
+missed; it was not made in this session, since the stages from the swaps to
+sign-off take about 90 minutes.
+
+6 What failed or went unchecked
+===============================
+
+* Cluster: sign-off's clocks check (port skew, 1.7 ps over); DRC, levels and
+  goals not judged (the run was still in DRC); flat skew at SS 12.6 ps over;
+  flat hold at FF 2.6 ps short on two scan-input paths into tiles.
+* ECO revision of run 49: built (edit, route, final, GDS from 05:49), not
+  signed off; its scripts (``eco-checks``) not run.
+* ``make signoff``'s own run of the project's scripts had not started; they
+  were run by hand on the same build folder, as section 5 says.
+* Probe 49b's DRC was stopped to leave the cores to run 49.
+* The detailed route of the tile does not repeat run 48's from what look
+  like the same inputs (section 3); the cause was not traced.
+* ``signoff run --release`` was not run; release 1.0 is not stated.

@@ -45,3 +45,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 47,2026-12-22,tile,signoff,-13.3,-35.1,3.2,,0,37364,4974.7,make -k -j3 signoff on 73cf8c8 from run 46's placement: later clock leaf at 5 ps margin (9 buffers); tree met; global route -33.6 ps; tile sign-off FAIL (25 pass): setup -13.3 ps SS on 6 endpoints (count[47]); drc and lvs failed on a GDS streamed with a layer file copied from a folder of another depth (rebuilt; not judged again); routing check and slew pass
 48,2026-12-22,tile,signoff,10.3,0.0,3.1,,0,37372,4973.8,run 47's placement with later clock leaves at a 25 ps margin (12 buffers; committed as 50cbad4): routed +10.3 ps before the ECO stage; ECO check rounds 14; 2; 3; 1; 1 left and the stage stopped; round 4's route taken by hand: tile sign-off FAIL (28 pass) on electrical only: 5 pins up to 322.6 ps at FF (limit 320); routing; DRC and LVS pass
 49a,2026-12-23,tile,eco,10.3,0.0,3.1,,0,37379,4974.7,probe: ECO stage of 67a9e55 on run 48's route: 3 nets split for slew (9 buffers); check rounds 19; 2; 3; 1 unchanged marker left to sign-off; signoff run --only routing;electrical;timing passed (setup +10.3 ps SS; hold +3.1 ps FF; no pin over slew)
+49,2026-12-23,tile,signoff,4.6,0.0,1.4,,0,37380,4974.8,make -k -j3 signoff on 67a9e55 from an empty build folder: tile SIGNOFF PASS (29 checks); ECO stage split 3 nets (9 buffers) and routed clean (check rounds 8; 0); no pin over slew (worst 299.2 ps SS); IR 0.35%/0.50%
+49,2026-12-23,cluster,signoff,59.2,0.0,8.9,,,17922,2724.2,same run: cluster on run 49's tile; sign-off clocks FAIL (port skew 60.5 ps on u_ingress/fifo[436] against 58.8); 25 checks passed; DRC not finished at the session's end; flat skew 112.6 ps SS (clock balance stopped after 12 passes at 109.6 ps); flat hold -2.6 ps FF on scan_in[8]; flat setup +8.4 ps SS
+49b,2026-12-23,cluster,route,,,,,,,,probe: cluster of 67a9e55 on probe 49a's tile in a scratch folder; fix stage and ECO revision routed clean; signoff run --only routing;slack;electrical;clocks passed those four; its DRC was stopped

@@ -16,7 +16,7 @@ The picture shows the routed tile of run 49 (145.16 x 104.16 um; a clean
 fill, its cells coloured by unit: the instruction SRAM (IMEM) at the
 south-west and the two SRAMs of bank A (A0, A1) and of bank W (W0, W1) in two
 columns. Grey cells are the buffers that the flow added at the tile's top
-level. The routed cluster of run 40 (664.64 x 232.32 um) holds the eight tiles,
+level. The routed cluster of run 49 (664.64 x 232.32 um) holds the eight tiles,
 drawn as outlines, in two rows of four, with the top's cells coloured by unit
 and its clock tree in red.
 
@@ -29,16 +29,13 @@ far and the run that made it. Runs are recorded in `runs/` (`runs/runs.csv`
 and one record each), and `signoff run` figures in `runs/signoff.csv`. The
 tile's figures come from run 49: `make -k -j3 signoff` on commit `67a9e55`
 from an empty build folder, whose tile signed off (SIGNOFF PASS, 29 checks;
-`runs/49-clean-make-signoff.rst`). The cluster's
-figures come from run 40: run 36's routed top (the tree, routing and
-threshold swaps of commit `47d487a` on run 28's placement, against run 33's
-tile) taken through the fix stage of commit `01a7d85` with the routing-check
-rounds of commit `9377028`, fill and GDS, with `signoff run --record` and the
-project's scripts on it. The ECO revision's figures come from run 41, the ECO
-script of commit `9377028` on run 40. No single `make signoff` from an empty
-build folder has finished: each level was rebuilt stage by stage from the
-stage that changed, and the clean run started in an earlier session stopped
-in the tile's detailed route (run 38, section 5). The bench figures come from `signoff run --only
+`runs/49-clean-make-signoff.rst`). The cluster's figures come from the same
+run where a row names run 49: its cluster was built on that tile and judged
+by `signoff run`, and the project's cluster scripts were run on it by hand
+beside its sign-off. The top's cell table comes from run 38 and the
+ECO revision's figures from run 41 (the ECO script of commit `9377028` on
+run 40, a cluster built stage by stage), since run 49's ECO revision was
+built but neither signed off nor checked within the session. The bench figures come from `signoff run --only
 bench`. Timing through the SRAMs rests on their typical-only views and is an
 estimate.
 
@@ -57,16 +54,16 @@ estimate.
 | Tile slew | 320 ps, the cells' Liberty limit | no pin over; worst 299.2 ps at SS | run 49, tile sign-off |
 | Cluster top cells | about 12,000 (plan) | 9,882 synthesized, 18,018 routed (6,040 logic, 3,209 scan, 638 clock tree, 5,593 hold, 1,947 long-wire and slew repair, 278 port buffers, 313 tie cells; no dummy loads, no buffer without loads; `make cell-census`) | run 38, kept by run 40 |
 | Cluster DRC and LVS | clean | clean: the kit's deck on sign-off's 322 of 1,608 windows (the same windows held run 38's 21 corner-to-corner spacings), sign-off's routing check, and LVS (metal traced to the cell pins, as the kit has no deck) | run 40, cluster sign-off |
-| Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 29 placement, kept by runs 36 to 40 |
-| SLVT share | at most 28% | 3.8% in the tile, 0.5% in the top, 3.7% flat (318,074 cells) | runs 33, 40 (`make check-vt-share`) |
-| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`, run 33); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | runs 33, 40 |
-| Skew across the cluster | at most 100 ps | 84.5 ps on clk, 83.4 ps on ring_clk at SS; 68.2 and 76.8 ps at FF (flat, routed, `make check-cluster-skew`) | run 40 |
-| Cluster clocks | clock slew 60 ps at TT, port skew | pass (clock slew 24.5 ps, port skew 62.1 ps) | run 40, cluster sign-off |
-| Cluster slew | 320 ps, the cells' Liberty limit | no pin over at any corner (the two egress nets of 116 loads split by location; run 36 had 12 pins over at SS, worst 324.1 ps) | run 40, cluster sign-off |
+| Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 49 |
+| SLVT share | at most 28% | 3.5% in the tile, 0.6% in the top, 3.3% flat (316,962 cells) | run 49 (`make check-vt-share`) |
+| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | run 49 |
+| Skew across the cluster | at most 100 ps | **missed at SS**: 112.6 ps on clk (the threshold-swap stage's clock balance stopped after its 12 passes at 109.6 ps), 84.2 ps on ring_clk; 84.9 and 84.6 ps at FF (flat, routed, `make check-cluster-skew`); run 40 had 84.5 and 83.4 ps at SS | run 49 |
+| Cluster clocks | clock slew 60 ps at TT, port skew 58.8 ps | **fail**: port skew 60.5 ps at SS on `u_ingress/fifo[436]` (1 of 200 port registers), from the same late top leaves; run 40 passed | run 49, cluster sign-off |
+| Cluster slew | 320 ps, the cells' Liberty limit | no pin over at any corner (the two egress nets of 116 loads split by location; run 36 had 12 pins over at SS, worst 324.1 ps) | run 49, cluster sign-off |
 | Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | met, the scan ports' own 20% budgets too | run 40, cluster sign-off |
-| Cluster timing, SS and FF | slack >= 0 | sign-off: setup +38.0 ps at SS, hold +10.8 ps at FF (run 36: -15.8 ps on 4 endpoints); flat: hold +4.3 ps at FF, setup -31.6 ps at SS on `scan_in[35]` into `u_tile_0_3` (open) | run 40 |
-| IR drop, 3% per rail | tile 1.5%, cluster 1.5% | VDD: tile 0.47% + cluster 0.98% = 1.45%; VSS: tile 0.51% + cluster 1.11% = 1.62% | runs 33, 40, sign-off `ir` |
-| Sign-off | SIGNOFF PASS at every level | tile (run 33): SIGNOFF PASS, 28 checks; cluster (run 40): SIGNOFF PASS, 29 checks (run 38 failed routing and DRC on 25 corner-spacing markers); the project's flat timing still misses setup (above) | tile and cluster sign-off |
+| Cluster timing, SS and FF | slack >= 0 | sign-off: setup +59.2 ps at SS, hold +8.9 ps at FF (worst slacks of its timing reports); flat: setup +8.4 ps at SS (runs 38 to 44 missed by 31.6 ps on `scan_in[35]`), **hold -2.6 ps at FF** on `scan_in[8]` into `u_tile_0_0` (2 endpoints, open) | run 49 |
+| IR drop, 3% per rail | tile 1.5%, cluster 1.5% | VDD: tile 0.35% + cluster 0.98% = 1.33%; VSS: tile 0.50% + cluster 1.11% = 1.61% | run 49, sign-off `ir` |
+| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS, 29 checks, from an empty build folder (run 49); cluster of run 49: sign-off FAIL on clocks (port skew), 25 checks passed by 06:35 and its DRC still running (140 of 322 windows) when the session's work ended; run 40's cluster, built stage by stage, passed 29 checks; the project's flat timing misses hold and skew (above) | run 49, tile and cluster sign-off |
 
 The ECO revision (section 8 of the specification) moves the 67 `m_axis_*`
 pins to the north third of the east edge and raises the ingress and egress
@@ -93,51 +90,46 @@ figures at their targets; coverage (98.8% of lines and 98.3% of branches at
 the tile, 99.0% and 98.6% at the cluster) and mutants (30 of 30 and 20 of 20
 caught at both levels), both in CI; the constraints of both levels in both
 modes; the tile, signed off from an empty build folder (SIGNOFF PASS, run 49 on `67a9e55`; earlier run 33), with its abstract and its
-three timing views; the base cluster, signed off (SIGNOFF PASS, run 40: setup,
-hold, slew, clocks, routing check, DRC, LVS, IR drop, the gate-level runs and
-the tile's own run); the ECO revision as a script on the routed cluster, with
-its own constraints and sign-off configuration (SIGNOFF PASS, run 41); the hand-off
+three timing views; the base cluster once, built stage by stage on run 33's
+tile and not from an empty build folder (SIGNOFF PASS, run 40: setup, hold,
+slew, clocks, routing check, DRC, LVS, IR drop, the gate-level runs and the
+tile's own run; its databases were not kept, and run 49's cluster does not
+pass); the ECO revision as a script on the routed cluster, with its own
+constraints and sign-off configuration (SIGNOFF PASS, run 41, on run 40); the hand-off
 views of every level and both revisions (`make views`, last built on runs 33, 40 and 41, with the stream ports' arcs within each revision's budgets).
 
-Open, each with its figure in `signoff/pending`. The project's flat timing
-of both levels misses setup by 31.6 ps at SS on `scan_in[35]` into
-`u_tile_0_3` in the functional mode, on both revisions: the chain crosses the
-die over the tiles, its last span (160 um) lies on M2 and M3, and in the flat
-view the port budget counts from the mean over every register, tiles
-included, where sign-off's view of the top passes it by 73 ps. Rebuilding the
-far chains along the channel between the tile rows fixed it (+8.6 ps, 38c)
-but slowed the top's clock trunk that runs there and broke the flat skew
-(106.0 ps), and routing the last span again on M4 to M7 found no path in the
-channel (40e). Two `make signoff` runs from an empty build folder have
-finished their tile (runs 42 and 44), a third one on run 46's placement
-(run 47), and one its cluster and ECO revision (run 44, on commit
-`fae9c66`); none passed. Run 44's cluster passes setup (+48.1 ps) and
-hold (+5.0 ps) but fails one routing-check marker, one DRC corner-to-corner
-spacing and the level check on the tile, and its ECO revision the same
-(`runs/44-clean-make-signoff.rst`, `signoff/pending`).
+Open, each with its figure in `signoff/pending`. Run 49, a `make -k -j3
+signoff` on commit `67a9e55` from an empty build folder, is the first clean
+run whose tile signs off (SIGNOFF PASS, 29 checks: setup +4.6 ps at SS, hold
++1.4 ps at FF, no pin over the slew limit). Two changes of that commit closed
+the tile's last two points of runs 46 to 48: the ECO stage splits by location
+any net whose own wire brings a load within 10 ps of the slew limit at either
+corner (`flow/scripts/eco_slew_split.tcl`; run 48 had 5 pins 2.6 ps over at
+FF behind one INVx11 of 64 loads), and a marker of the router's own check
+that stays unchanged after both of its nets were routed again is left to
+sign-off's routing check and listed, where the stage used to stop (probe 49a
+on run 48's route, then run 49). The tile's earlier setup miss (runs 42 to
+47) was mended by the later clock leaves of `flow/scripts/useful_skew.tcl`
+(`runs/46-useful-skew.rst`).
 
-The tile's setup miss of the clean rebuilds (runs 42 and 44: -8.9 and
--10.2 ps at SS on `u_bufmgr/count[59]`) has its cause in the clock tree: the
-launch register sits behind a clock gate and arrives at 303 ps, the capture
-register on the free tree at 240 ps, so that the path loses 63 ps to skew.
-The tree stage now gives registers that still capture too early after its
-setup repair a later clock leaf, one BUFx4 on a leaf of their own, where
-their own launched paths keep 35 ps (`flow/scripts/useful_skew.tcl`,
-`runs/46-useful-skew.rst`). From the same placement: without it the routed
-tile missed by 15.6 ps (run 46); at a margin of 5 ps by 13.3 ps at sign-off
-on another counter bit (run 47); at 25 ps, the committed setting, the routed
-tile met setup with +10.3 ps before its ECO stage (run 48, commit
-`50cbad4`). That stage then stopped on one marker of the router's own
-check that sign-off's routing check does not report; its last route, taken
-by hand, gave SIGNOFF FAIL on one check only: 5 pins 2.6 ps over the slew
-limit at FF (setup +10.3 ps at SS, hold +3.1 ps at FF, routing, DRC and LVS
-pass). The cluster has not yet been built
-on that tile, and no `make signoff` on `50cbad4` has been run.
+The cluster of run 49 is not signed off: sign-off's clocks check fails (25 checks had passed and the kit's DRC deck was still running, 140 of 322 windows done, when the session's work ended, so no verdict line was written), and the project's flat timing at FF and flat skew at SS miss. Both
+of its misses, sign-off's port skew (60.5 ps against 58.8 ps on
+`u_ingress/fifo[436]`) and the project's flat skew at SS (112.6 ps against
+100 ps on clk), come from late leaves of the top's own tree: the
+threshold-swap stage's clock balance stops after its fixed 12 passes, each
+taking about 7 ps, at 109.6 ps against its 85 ps target
+(`build/cluster/6_vt_balance_slow.rpt`), and the stage does not stop when its
+target is missed. The flat hold at FF misses by 2.6 ps on `scan_in[8]` into
+the first scan flop of `u_tile_0_0` (and 0.9 ps on `scan_in[48]`), the class
+that flat timing reads 4 to 6 ps worse than the tile's view, while the fix
+stage pads port paths to 10 ps by that view. Run 44's routing-check and DRC
+markers did not appear in run 49's routing check; the flat setup miss on
+`scan_in[35]` of runs 38 to 44 is gone (+8.4 ps). The ECO revision of run 49
+was built, but its sign-off and its scripts had not run when the session's
+work ended.
 
-The figures in the tables above are still those of runs 33, 40 and 41, which
-were built stage by stage and whose databases were not kept. Release 1.0 is
-not stated: `signoff run --release` was not run, the flat setup miss stands,
-and no clean run has passed.
+Release 1.0 is not stated: `signoff run --release` was not run and the
+cluster is not signed off.
 
 How the cluster was closed this far: the tree stage adds no dummy loads,
 feeds far clock buffers through repeaters and balances the roots to the
