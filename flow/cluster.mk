@@ -100,13 +100,23 @@ CLUSTER_VT_TARGET ?= 85
 CLUSTER_VT_SLEW   ?= 310
 CLUSTER_VT_SETUP  ?= 40
 CLUSTER_VT_HOLD   ?= 5
+# The top registers on the stream ports' paths (and the scan outputs', timed in the func mode)
+# are held to 45 ps of their mean arrival: sign-off's clock check allows 58.8 ps (5% of the
+# period) at every corner, and run 49's port register u_ingress/fifo[436] missed it by 1.7 ps
+# after the balance had stopped short. The ring clock's registers are reported only: their
+# allowance is 500 ps.
+CLUSTER_VT_PORTS_CLK   = s_axis_* m_axis_* scan_out*
+CLUSTER_VT_PORT_WINDOW = 45
+CLUSTER_VT_PORTS_RING  = ring_cmd_* ring_rsp_*
 build/cluster/6_vt_before.v build/cluster/6_vt_before.spef &: $(call src,build/cluster/6_route.odb flow/scripts/cluster_vt_extract.tcl)
 	FLOW_INPUT=$< FLOW_OUTPUT=build/cluster/6_vt_before.v $(CLUSTER_OPENROAD) -log build/cluster/6_vt_extract.log flow/scripts/cluster_vt_extract.tcl
 
 
 CLUSTER_VT_FLAT = FLAT_TOP_NETLIST=build/cluster/6_vt_before.v FLAT_TILE_NETLIST=$(CLUSTER_TILE_NETLIST) \
                   FLAT_TOP_SPEF=build/cluster/6_vt_before.spef FLAT_TILE_SPEF=$(CLUSTER_TILE_SPEF) \
-                  FLAT_SDC=constraints/cluster_func.sdc VT_TARGET=$(CLUSTER_VT_TARGET)
+                  FLAT_SDC=constraints/cluster_func.sdc VT_TARGET=$(CLUSTER_VT_TARGET) \
+                  VT_PORTS_clk="$(CLUSTER_VT_PORTS_CLK)" VT_PORT_WINDOW_clk=$(CLUSTER_VT_PORT_WINDOW) \
+                  VT_PORTS_ring_clk="$(CLUSTER_VT_PORTS_RING)"
 CLUSTER_VT_DEPS = build/cluster/6_vt_before.v build/cluster/6_vt_before.spef $(CLUSTER_TILE_NETLIST) \
                   $(CLUSTER_TILE_SPEF) flow/scripts/cluster_vt_balance.tcl scripts/flat_load.tcl \
                   constraints/cluster.sdc constraints/cluster_func.sdc

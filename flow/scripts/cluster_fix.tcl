@@ -387,7 +387,10 @@ foreach entry [lsort -real -decreasing -index 1 $tile_outputs] {
 # ring clock's 10 ns: the tiles' ring resets, run 38). Other register paths are listed only.
 # Such an endpoint on a tile's pin takes FIX_HOLD_SLOW_MARGIN: the route of the port chains
 # along the channel between the tile rows took 13 ps from the ring resets of u_tile_0_1 and
-# u_tile_1_1, whose clock trunks run there (run 38b).
+# u_tile_1_1, whose clock trunks run there (run 38b). So does a port path into a tile's pin:
+# the flat timing of both levels' netlists read scan_in[8] into u_tile_0_0 at -2.6 ps at the
+# fast corner, where this stage's tile view had read it at 10 ps or more (run 49). Where the
+# two analyses part on that path was not traced.
 set slow_period [expr {[info exists ::env(FIX_HOLD_SLOW_PERIOD)] ? $::env(FIX_HOLD_SLOW_PERIOD) : 5000.0}]
 set slow_margin [expr {[info exists ::env(FIX_HOLD_SLOW_MARGIN)] ? $::env(FIX_HOLD_SLOW_MARGIN) : 25.0}]
 proc hold_short {margin} {
@@ -402,7 +405,7 @@ proc hold_short {margin} {
     set clock [get_property $path endpoint_clock]
     set slow  [expr {$clock ne "" && [get_property $clock period] >= $slow_period}]
     set tile  [[[[sta::sta_to_db_pin [get_pins [get_full_name $end]]] getInst] getMaster] isBlock]
-    if {[get_property $path slack] >= ($slow && $tile ? $slow_margin : $margin)} continue
+    if {[get_property $path slack] >= (($slow || $port) && $tile ? $slow_margin : $margin)} continue
     lappend short [list [get_full_name $end] [get_property $path slack] [expr {$port || $slow}] $name]
   }
   return $short

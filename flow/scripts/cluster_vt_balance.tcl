@@ -14,7 +14,14 @@
 # earliest one. Walking each tree from its port, a cell whose subtree holds a sink later than
 # that window is made one flavour faster (R to L, L to SL) where no sink below it then comes
 # earlier than the earliest sink of the clock; otherwise its children are tried. Passes repeat
-# until the window holds or no swap is left.
+# until the window holds or a pass makes no swap; the stage fails when the window is not met.
+# Run 49 stopped at a fixed 12 passes with clk at 109.6 ps against 85 and gave no error.
+#
+# Port registers: where VT_PORTS_<clock> names a clock's data ports, the top registers on their
+# paths are also brought to within VT_PORT_WINDOW_<clock> ps above their own mean arrival, which
+# sign-off's clock check holds to 5% of the period on either side (58.8 ps at clk). Run 49's
+# u_ingress/fifo[436] sat 60.5 ps above that mean. A swap cannot move the early side; a port
+# register further below the mean than the window is a miss too.
 #
 # Slew: first, the driver of each top pin whose slew is over VT_SLEW is made one flavour
 # faster, a pass at a time.
@@ -243,8 +250,51 @@ if {"slew" in $steps} {
 # Clock balance
 # ============================================================================
 
+# The clock pins of the top registers that a data port of the clock reaches, or that reach one,
+# through logic only (get_fanout and get_fanin stop at registers)
+proc port_registers {clock} {
+  set found [dict create]
+  set name VT_PORTS_$clock
+  if {![info exists ::env($name)] || $::env($name) eq ""} { return $found }
+  set ports [get_ports -quiet $::env($name)]
+  if {[llength $ports] == 0} { flat_fail "$name names no port" }
+  set inputs  [lmap port $ports { expr {[get_property $port direction] eq "input"  ? $port : [continue]} }]
+  set outputs [lmap port $ports { expr {[get_property $port direction] eq "output" ? $port : [continue]} }]
+  set pins {}
+  if {[llength $inputs]}  { lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat] }
+  if {[llength $outputs]} { lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat] }
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
+    set inst [$pin instance]
+    if {[in_tile [full_name $inst]]} continue
+    foreach candidate [get_pins -of_objects $inst -filter "direction==input"] {
+      if {[get_property $candidate is_clock] && [dict exists $::registers [full_name $candidate]]} {
+        dict set found [full_name $candidate] 1
+      }
+    }
+  }
+  return $found
+}
+proc port_spread {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [arrival $pin]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {![llength $times]} { return {"" "" ""} }
+  set sum 0.0
+  foreach time $times { set sum [expr {$sum + $time}] }
+  list [expr {$sum / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+proc port_text {mean low high} {
+  if {$mean eq ""} { return "none" }
+  format "mean %.1f ps, %.1f below and %.1f above" $mean [expr {$mean - $low}] [expr {$high - $mean}]
+}
+
 set swaps_clock 0
 set tree_cells [dict create]
+set balance_misses {}
+set max_passes 60
 foreach clock [expr {"clock" in $steps ? {clk ring_clk} : {}}] {
   set registers [dict create]
   foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
@@ -258,10 +308,28 @@ foreach clock [expr {"clock" in $steps ? {clk ring_clk} : {}}] {
   note [format "%-9s tree of %d cells, %d sink pins (%d tiles)" $clock [array size cell_of] [llength $all] \
     [dict size $extremes]]
 
-  for {set pass 1} {$pass <= 12} {incr pass} {
+  # The top registers on port paths, by their clock pins, and the sinks of each subtree among them
+  set port_pins [port_registers $clock]
+  set ports_all {}
+  foreach pin $all { if {[dict exists $port_pins [full_name $pin]]} { lappend ports_all $pin } }
+  foreach node [array names below] {
+    set port_below($node) [lmap pin $below($node) { expr {[dict exists $port_pins [full_name $pin]] ? $pin : [continue]} }]
+  }
+  set port_window 1e9
+  if {[info exists ::env(VT_PORT_WINDOW_$clock)] && $::env(VT_PORT_WINDOW_$clock) ne ""} {
+    set port_window $::env(VT_PORT_WINDOW_$clock)
+  }
+  note [format "%-9s %d top registers on port paths among the sinks, window %s ps" $clock [llength $ports_all] \
+    [expr {$port_window < 1e9 ? $port_window : "none"}]]
+  if {$port_window < 1e9 && [llength $ports_all] == 0} { flat_fail "$clock has a port window and no port register" }
+
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
     lassign [span $all] low high
-    note [format "%-9s pass %2d  sinks %7.1f .. %7.1f ps, skew %6.1f ps" $clock $pass $low $high [expr {$high - $low}]]
-    if {$high - $low <= $target} break
+    lassign [port_spread $ports_all] port_mean port_low port_high
+    note [format "%-9s pass %2d  sinks %7.1f .. %7.1f ps, skew %6.1f ps; port registers %s" $clock $pass $low $high \
+      [expr {$high - $low}] [port_text $port_mean $port_low $port_high]]
+    set port_late [expr {$port_mean eq "" ? 1e9 : $port_mean + $port_window}]
+    if {$high - $low <= $target && $port_high <= $port_late} break
     set floor [expr {$low + $guard}]
     set late  [expr {$low + $target}]
     set made 0
@@ -269,14 +337,17 @@ foreach clock [expr {"clock" in $steps ? {clk ring_clk} : {}}] {
     while {[llength $queue]} {
       set queue [lassign $queue node]
       lassign [span $below($node)] node_low node_high
-      if {$node_high <= $late} continue
+      lassign [span $port_below($node)] - node_port_high
+      if {$node_high <= $late && $node_port_high <= $port_late} continue
       set inst $cell_of($node)
       set ref  [get_property $inst ref_name]
       set next [faster $ref]
       set kept 0
       if {$next ne "" && $node_low >= $floor && [swap $inst $next]} {
         lassign [span $below($node)] new_low new_high
-        if {$new_low >= $floor && $new_high < $node_high} {
+        lassign [span $port_below($node)] - new_port_high
+        if {$new_low >= $floor && ($new_high < $node_high ||
+            ($node_port_high > $port_late && $new_port_high < $node_port_high))} {
           set kept 1
           incr made
         } else {
@@ -290,8 +361,20 @@ foreach clock [expr {"clock" in $steps ? {clk ring_clk} : {}}] {
     if {$made == 0} break
   }
   lassign [span $all] low high
-  note [format "%-9s after balance: sinks %7.1f .. %7.1f ps, skew %6.1f ps (target %.0f)" $clock $low $high \
-    [expr {$high - $low}] $target]
+  lassign [port_spread $ports_all] port_mean port_low port_high
+  note [format "%-9s after balance: sinks %7.1f .. %7.1f ps, skew %6.1f ps (target %.0f); port registers %s (window %.0f)" \
+    $clock $low $high [expr {$high - $low}] $target [port_text $port_mean $port_low $port_high] $port_window]
+  if {$high - $low > $target} {
+    lappend balance_misses [format "%s skew %.1f ps over the target of %.0f ps" $clock [expr {$high - $low}] $target]
+  }
+  if {$port_mean ne "" && $port_high > $port_mean + $port_window} {
+    lappend balance_misses [format "%s port register %.1f ps above the port mean, over the window of %.0f ps" \
+      $clock [expr {$port_high - $port_mean}] $port_window]
+  }
+  if {$port_mean ne "" && $port_low < $port_mean - $port_window} {
+    lappend balance_misses [format "%s port register %.1f ps below the port mean, over the window of %.0f ps" \
+      $clock [expr {$port_mean - $port_low}] $port_window]
+  }
   foreach node [array names cell_of] {
     if {![info exists clock_floor($node)]} { set clock_floor($node) [expr {$low + $guard}] }
   }
@@ -493,4 +576,6 @@ foreach name [lsort [dict keys $original]] {
 }
 close $file
 note "swaps: $count cells ($swaps_slew slew, $swaps_clock clock, $swaps_hold hold and $swaps_data data swaps made, some on the same cells)"
+foreach miss $balance_misses { note "MISS: $miss" }
 close $report
+if {[llength $balance_misses]} { flat_fail "clock balance short of its target: [join $balance_misses {; }]" }
