@@ -387,17 +387,21 @@ foreach entry [lsort -real -decreasing -index 1 $tile_outputs] {
 # ring clock's 10 ns: the tiles' ring resets, run 38). Other register paths are listed only.
 # Such an endpoint on a tile's pin takes FIX_HOLD_SLOW_MARGIN: the route of the port chains
 # along the channel between the tile rows took 13 ps from the ring resets of u_tile_0_1 and
-# u_tile_1_1, whose clock trunks run there (run 38b). So does a port path into a tile's pin:
-# the flat timing of both levels' netlists read scan_in[8] into u_tile_0_0 at -2.6 ps at the
-# fast corner, where this stage's tile view had read it at 10 ps or more (run 49). Where the
-# two analyses part on that path was not traced.
+# u_tile_1_1, whose clock trunks run there (run 38b). A port path into a tile's pin takes
+# FIX_HOLD_PORT_TILE_MARGIN: the flat timing of both levels' netlists read scan_in[8] into
+# u_tile_0_0 at -2.6 ps and scan_in[48] into u_tile_1_0 at -0.9 ps at the fast corner (run 49),
+# where this stage's tile view reads the same paths at 24.6 ps and at 25 ps or more (run 50's
+# first fix stage): 27 ps apart. Where the two analyses part on these paths was not traced;
+# 40 ps leaves the flat figure some 13 ps. The ring clock's port paths into the tiles keep
+# FIX_HOLD_SLOW_MARGIN; flat timing found none of them short (run 49).
 set slow_period [expr {[info exists ::env(FIX_HOLD_SLOW_PERIOD)] ? $::env(FIX_HOLD_SLOW_PERIOD) : 5000.0}]
 set slow_margin [expr {[info exists ::env(FIX_HOLD_SLOW_MARGIN)] ? $::env(FIX_HOLD_SLOW_MARGIN) : 25.0}]
+set port_tile_margin [expr {[info exists ::env(FIX_HOLD_PORT_TILE_MARGIN)] ? $::env(FIX_HOLD_PORT_TILE_MARGIN) : 40.0}]
 proc hold_short {margin} {
-  global slow_period slow_margin
+  global slow_period slow_margin port_tile_margin
   set short {}
   foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-                  -slack_max [expr {max($margin, $slow_margin)}]] {
+                  -slack_max [expr {max($margin, $slow_margin, $port_tile_margin)}]] {
     set start [get_property $path startpoint]
     set end   [get_property $path endpoint]
     set name  [get_full_name $start]
@@ -405,7 +409,8 @@ proc hold_short {margin} {
     set clock [get_property $path endpoint_clock]
     set slow  [expr {$clock ne "" && [get_property $clock period] >= $slow_period}]
     set tile  [[[[sta::sta_to_db_pin [get_pins [get_full_name $end]]] getInst] getMaster] isBlock]
-    if {[get_property $path slack] >= (($slow || $port) && $tile ? $slow_margin : $margin)} continue
+    set need [expr {$tile && $slow ? $slow_margin : ($tile && $port ? $port_tile_margin : $margin)}]
+    if {[get_property $path slack] >= $need} continue
     lappend short [list [get_full_name $end] [get_property $path slack] [expr {$port || $slow}] $name]
   }
   return $short
