@@ -72,7 +72,9 @@ proc cell_kind {name master type inst} {
   if {[regexp {^(wire|place|load_slew|max_length|rebuffer|split)\d+$} $leaf]} { return repair }
   # the fix stage after routing (flow/scripts/cluster_fix_ports.tcl, cluster_fix.tcl)
   if {[regexp {^fix_hold_\d+$} $leaf]} { return hold }
-  if {[regexp {^fix_(port|split)_\d+_?\d*$} $leaf]} { return repair }
+  # fix_repeat: repeaters along a long wire; fix_tile_out: a buffer beside a tile's output pin
+  # whose far loads were over the slew limit (run 42)
+  if {[regexp {^fix_(port|split|repeat|tile_out)_\d+_?\d*$} $leaf]} { return repair }
   if {[regexp {^(input|output)\d+$} $leaf]} { return port }
   return other
 }
