@@ -239,14 +239,20 @@ CLUSTER_FLAT_FF  = FLAT_CORNER=fast FLAT_LIBS="$(FLOW_FAST_LIBS)" $(CLUSTER_FLAT
                    FLAT_TILE_SPEF=$(call flat_spef,tile,FF,$(CLUSTER_TILE_SPEF))
 CLUSTER_STA      = sta -no_splash -threads $(CLUSTER_THREADS) -exit
 
+# The functional mode's logs keep their names (flat_timing_slow.log, flat_timing_fast.log); the
+# shift mode's are flat_timing_shift_slow.log and flat_timing_shift_fast.log.
 check-flat-timing: build/cluster/6_final.v build/cluster/6_final.spef $(CLUSTER_TILE_NETLIST)
-	$(CLUSTER_FLAT_SS) FLAT_SDC=constraints/cluster_func.sdc \
-	  $(CLUSTER_STA) scripts/flat_timing.tcl > build/cluster/flat_timing_slow.log 2>&1; \
-	  slow=$$?; grep '^flat_timing:' build/cluster/flat_timing_slow.log; \
-	$(CLUSTER_FLAT_FF) FLAT_SDC=constraints/cluster_func.sdc \
-	  $(CLUSTER_STA) scripts/flat_timing.tcl > build/cluster/flat_timing_fast.log 2>&1; \
-	  fast=$$?; grep '^flat_timing:' build/cluster/flat_timing_fast.log; \
-	test $$slow -eq 0 -a $$fast -eq 0
+	status=0; \
+	for mode in func shift; do \
+	  log=build/cluster/flat_timing_$$(test $$mode = func || echo shift_); \
+	  $(CLUSTER_FLAT_SS) FLAT_SDC=constraints/cluster_$$mode.sdc \
+	    $(CLUSTER_STA) scripts/flat_timing.tcl > $${log}slow.log 2>&1 || status=1; \
+	  echo "$$mode: $$(grep '^flat_timing:' $${log}slow.log | tr '\n' ' ')"; \
+	  $(CLUSTER_FLAT_FF) FLAT_SDC=constraints/cluster_$$mode.sdc \
+	    $(CLUSTER_STA) scripts/flat_timing.tcl > $${log}fast.log 2>&1 || status=1; \
+	  echo "$$mode: $$(grep '^flat_timing:' $${log}fast.log | tr '\n' ' ')"; \
+	done; \
+	test $$status -eq 0
 
 check-cluster-skew: build/cluster/6_final.v build/cluster/6_final.spef $(CLUSTER_TILE_NETLIST)
 	$(CLUSTER_FLAT_SS) FLAT_SDC=constraints/cluster_func.sdc \
