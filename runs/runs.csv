@@ -48,3 +48,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 49,2026-12-23,tile,signoff,4.6,0.0,1.4,,0,37380,4974.8,make -k -j3 signoff on 67a9e55 from an empty build folder: tile SIGNOFF PASS (29 checks); ECO stage split 3 nets (9 buffers) and routed clean (check rounds 8; 0); no pin over slew (worst 299.2 ps SS); IR 0.35%/0.50%
 49,2026-12-23,cluster,signoff,59.2,0.0,8.9,,,17922,2724.2,same run: cluster on run 49's tile; sign-off clocks FAIL (port skew 60.5 ps on u_ingress/fifo[436] against 58.8); 25 checks passed; DRC not finished at the session's end; flat skew 112.6 ps SS (clock balance stopped after 12 passes at 109.6 ps); flat hold -2.6 ps FF on scan_in[8]; flat setup +8.4 ps SS
 49b,2026-12-23,cluster,route,,,,,,,,probe: cluster of 67a9e55 on probe 49a's tile in a scratch folder; fix stage and ECO revision routed clean; signoff run --only routing;slack;electrical;clocks passed those four; its DRC was stopped
+50,2026-12-23,cluster,signoff,54.6,0.0,6.3,,0,17939,2725.4,make -o signoff-tile -k -j3 signoff on db0164b in run 49's build folder from the swap stage: clock balance to 83.3 ps with port registers within 45 ps; fix stage pads main-clock scan inputs into tiles to 40 ps (38 cells); cluster SIGNOFF PASS (30 checks); port skew 39.1 ps; flat skew 83.1/84.2 ps SS; flat hold +2.5 ps FF; all project scripts pass
+50,2026-12-23,cluster_eco,signoff,54.0,0.0,6.3,,0,17939,2725.4,same run: ECO revision on run 50's cluster: 67 pins moved; 0 cells added or moved; SIGNOFF PASS (31 checks); eco-checks pass (flat timing both modes at the ECO budgets; skew; pins)

@@ -16,7 +16,7 @@ The picture shows the routed tile of run 49 (145.16 x 104.16 um; a clean
 fill, its cells coloured by unit: the instruction SRAM (IMEM) at the
 south-west and the two SRAMs of bank A (A0, A1) and of bank W (W0, W1) in two
 columns. Grey cells are the buffers that the flow added at the tile's top
-level. The routed cluster of run 49 (664.64 x 232.32 um) holds the eight tiles,
+level. The routed cluster of run 50 (664.64 x 232.32 um) holds the eight tiles,
 drawn as outlines, in two rows of four, with the top's cells coloured by unit
 and its clock tree in red.
 
@@ -29,13 +29,13 @@ far and the run that made it. Runs are recorded in `runs/` (`runs/runs.csv`
 and one record each), and `signoff run` figures in `runs/signoff.csv`. The
 tile's figures come from run 49: `make -k -j3 signoff` on commit `67a9e55`
 from an empty build folder, whose tile signed off (SIGNOFF PASS, 29 checks;
-`runs/49-clean-make-signoff.rst`). The cluster's figures come from the same
-run where a row names run 49: its cluster was built on that tile and judged
-by `signoff run`, and the project's cluster scripts were run on it by hand
-beside its sign-off. The top's cell table comes from run 38 and the
-ECO revision's figures from run 41 (the ECO script of commit `9377028` on
-run 40, a cluster built stage by stage), since run 49's ECO revision was
-built but neither signed off nor checked within the session. The bench figures come from `signoff run --only
+`runs/49-clean-make-signoff.rst`). The cluster's and the ECO revision's
+figures come from run 50: `make -o signoff-tile -k -j3 signoff` on commit
+`db0164b` in run 49's build folder, which redid every stage from the
+cluster's threshold swaps on, whose script had changed, and kept run 49's
+tile and earlier cluster stages, whose inputs had not
+(`runs/50-cluster-clock-balance.rst`). Both cluster revisions give SIGNOFF
+PASS there, and every project script passes. The bench figures come from `signoff run --only
 bench`. Timing through the SRAMs rests on their typical-only views and is an
 estimate.
 
@@ -52,34 +52,35 @@ estimate.
 | Tile DRC and LVS | clean | clean (LVS traces metal to the cell pins; the kit has no deck); routing check clean | run 49, tile sign-off |
 | Tile clocks | port skew 58.8 ps, clock slew 60 ps at TT | port skew 28.6 ps at SS, clock slew 51.4 ps at TT | run 49, tile sign-off |
 | Tile slew | 320 ps, the cells' Liberty limit | no pin over; worst 299.2 ps at SS | run 49, tile sign-off |
-| Cluster top cells | about 12,000 (plan) | 9,882 synthesized, 18,018 routed (6,040 logic, 3,209 scan, 638 clock tree, 5,593 hold, 1,947 long-wire and slew repair, 278 port buffers, 313 tie cells; no dummy loads, no buffer without loads; `make cell-census`) | run 38, kept by run 40 |
-| Cluster DRC and LVS | clean | clean: the kit's deck on sign-off's 322 of 1,608 windows (the same windows held run 38's 21 corner-to-corner spacings), sign-off's routing check, and LVS (metal traced to the cell pins, as the kit has no deck) | run 40, cluster sign-off |
-| Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 49 |
-| SLVT share | at most 28% | 3.5% in the tile, 0.6% in the top, 3.3% flat (316,962 cells) | run 49 (`make check-vt-share`) |
-| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | run 49 |
-| Skew across the cluster | at most 100 ps | **missed at SS**: 112.6 ps on clk (the threshold-swap stage's clock balance stopped after its 12 passes at 109.6 ps), 84.2 ps on ring_clk; 84.9 and 84.6 ps at FF (flat, routed, `make check-cluster-skew`); run 40 had 84.5 and 83.4 ps at SS | run 49 |
-| Cluster clocks | clock slew 60 ps at TT, port skew 58.8 ps | **fail**: port skew 60.5 ps at SS on `u_ingress/fifo[436]` (1 of 200 port registers), from the same late top leaves; run 40 passed | run 49, cluster sign-off |
-| Cluster slew | 320 ps, the cells' Liberty limit | no pin over at any corner (the two egress nets of 116 loads split by location; run 36 had 12 pins over at SS, worst 324.1 ps) | run 49, cluster sign-off |
-| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | met, the scan ports' own 20% budgets too | run 40, cluster sign-off |
-| Cluster timing, SS and FF | slack >= 0 | sign-off: setup +59.2 ps at SS, hold +8.9 ps at FF (worst slacks of its timing reports); flat: setup +8.4 ps at SS (runs 38 to 44 missed by 31.6 ps on `scan_in[35]`), **hold -2.6 ps at FF** on `scan_in[8]` into `u_tile_0_0` (2 endpoints, open) | run 49 |
-| IR drop, 3% per rail | tile 1.5%, cluster 1.5% | VDD: tile 0.35% + cluster 0.98% = 1.33%; VSS: tile 0.50% + cluster 1.11% = 1.61% | run 49, sign-off `ir` |
-| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS, 29 checks, from an empty build folder (run 49); cluster of run 49: sign-off FAIL on clocks (port skew), 25 checks passed by 06:35 and its DRC still running (140 of 322 windows) when the session's work ended; run 40's cluster, built stage by stage, passed 29 checks; the project's flat timing misses hold and skew (above) | run 49, tile and cluster sign-off |
+| Cluster top cells | about 12,000 (plan) | 9,882 synthesized, 17,939 routed (6,040 logic, 3,205 scan, 620 clock tree, 5,535 hold, 1,936 long-wire and slew repair, 290 port buffers, 313 tie cells; no dummy loads, no buffer without loads; `make cell-census`) | run 50 |
+| Cluster DRC and LVS | clean | clean: the kit's deck on sign-off's 322 of 1,608 windows, sign-off's routing check, and LVS (metal traced to the cell pins, as the kit has no deck) | run 50, cluster sign-off |
+| Channels between tiles | at most 12 um | 11.656 um between columns, 10.320 um between rows (`make check-channels`) | run 50 |
+| SLVT share | at most 28% | 3.5% in the tile, 0.6% in the top, 3.3% flat (316,979 cells) | run 50 (`make check-vt-share`) |
+| Scan chains | at most 600 flops | tile 9 x 524 and 1 x 124, all shifting on the routed netlist (`make scan-sim-tile`); cluster 80 chains, longest 565, all 41,820 flops shifting on the routed netlists (`make scan-sim-cluster`) | run 50 |
+| Skew across the cluster | at most 100 ps | 83.1 ps on clk and 84.2 ps on ring_clk at SS, 79.1 and 84.7 ps at FF (flat, routed, `make check-cluster-skew`; run 49 had 112.6 ps on clk at SS) | run 50 |
+| Cluster clocks | clock slew 60 ps at TT, port skew 58.8 ps | clock slew 25.0 ps at TT; port skew on clk 39.1 ps at SS, 28.8 ps at TT, 36.3 ps at FF (run 49 failed at 60.5 ps) | run 50, cluster sign-off |
+| Cluster slew | 320 ps, the cells' Liberty limit | no pin over at any corner | run 50, cluster sign-off |
+| Cluster I/O budgets | 529 ps in, 470 ps out, ring 5 ns | met, the scan ports' own 20% budgets too; worst pin paths at SS: ingress +220.0 ps, egress +473.2 ps, `m_axis_tready` +278.0 ps (`make eco-pin-paths`) | run 50 |
+| Cluster timing, SS and FF | slack >= 0 | sign-off: setup +54.6 ps at SS, hold +6.3 ps at FF; flat, both modes: functional setup +8.4 ps at SS, hold +2.5 ps at FF (inside the tiles); shift setup +1,137.2 ps, hold +2.5 ps | run 50 |
+| IR drop, 3% per rail | tile 1.5%, cluster 1.5% | VDD: tile 0.35% + cluster 0.98% = 1.33%; VSS: tile 0.50% + cluster 1.11% = 1.61% | runs 49 (tile) and 50 (cluster), sign-off `ir` |
+| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS, 29 checks, from an empty build folder (run 49); cluster: SIGNOFF PASS, 30 checks; ECO revision: SIGNOFF PASS, 31 checks (run 50, in run 49's folder from the swap stage); every project script passes | runs 49 and 50 |
 
 The ECO revision (section 8 of the specification) moves the 67 `m_axis_*`
 pins to the north third of the east edge and raises the ingress and egress
 budgets to 647 and 588 ps. Its figures against those of the base are given
 below.
 
-| Target | Base (run 40) | ECO revision (run 41) |
+| Target | Base (run 50) | ECO revision (run 50) |
 |---|---|---|
 | `s_axis_*` input delay | 529 ps | 647 ps |
 | `m_axis_*` output delay | 470 ps | 588 ps |
 | `m_axis_*` pins | east edge, M4, 116.16 to 154.20 um (middle third) | east edge, M4, 154.90 to 192.94 um (north third), same order and pitch |
-| Cells added or moved | | none added, resized or moved (at most 360); 67 egress nets routed again, then run 37's pair and the one pair that the router's check named |
-| Pin paths at SS at the ECO budgets | ingress +77.6 ps, `m_axis_tready` +127.6 ps, egress +321.6 ps | ingress +78.6 ps, `m_axis_tready` +105.4 ps, egress +307.5 ps |
-| Sign-off timing | setup +38.0 ps SS, hold +10.8 ps FF | setup +34.2 ps SS, hold +10.8 ps FF, at the ECO budgets |
-| Sign-off | SIGNOFF PASS: 29 checks | SIGNOFF PASS: 30 checks (equivalence with the base, frozen, slack, electrical, clocks, routing check, DRC, LVS, IR, gate-level runs, goals with 0 of 360 cells) |
-| Project scripts | flat setup -31.6 ps SS (open); flat hold, skew, SLVT share, scan shift, channels, reset pass | flat timing at the ECO budgets: functional setup -31.6 ps SS (the base's miss), functional hold +4.3 ps FF, shift mode +1,137.9 ps setup and +4.3 ps hold; skew 84.5/83.4 ps SS and 68.2/76.8 ps FF; SLVT share, channels, scan shift (80 chains), the reset check and the pin check pass |
+| Cells added or moved | | none added, resized or moved (at most 360, 2% of 17,939); 67 pins moved, 68 nets routed by the ECO, no other net's wires changed |
+| Egress wire | 353.0 um, 8.9 um the longest net | 2,873.3 um, 47.5 um the longest net |
+| Pin paths at SS at the ECO budgets | ingress +102.0 ps, `m_axis_tready` +160.0 ps, egress +355.2 ps | ingress +102.0 ps, `m_axis_tready` +138.9 ps, egress +327.8 ps |
+| Sign-off timing | setup +54.6 ps SS, hold +6.3 ps FF | setup +54.0 ps SS, hold +6.3 ps FF, at the ECO budgets |
+| Sign-off | SIGNOFF PASS: 30 checks | SIGNOFF PASS: 31 checks (frozen with 0 changes, equivalence with the base, goals with 0 of 360 cells, and the base's checks) |
+| Project scripts | all pass: flat timing in both modes at SS and FF, skew, channels, SLVT share, scan shift, reset | all pass at the ECO budgets: functional setup +8.4 ps SS, hold +2.5 ps FF; shift setup +1,137.2 ps, hold +2.5 ps; skew 83.1/84.2 ps SS, 79.1/84.7 ps FF; SLVT share, channels, scan shift, reset and pin checks |
 
 ## Status
 
@@ -89,47 +90,40 @@ router pipeline (`make model`); both self-checking benches with all four
 figures at their targets; coverage (98.8% of lines and 98.3% of branches at
 the tile, 99.0% and 98.6% at the cluster) and mutants (30 of 30 and 20 of 20
 caught at both levels), both in CI; the constraints of both levels in both
-modes; the tile, signed off from an empty build folder (SIGNOFF PASS, run 49 on `67a9e55`; earlier run 33), with its abstract and its
-three timing views; the base cluster once, built stage by stage on run 33's
-tile and not from an empty build folder (SIGNOFF PASS, run 40: setup, hold,
-slew, clocks, routing check, DRC, LVS, IR drop, the gate-level runs and the
-tile's own run; its databases were not kept, and run 49's cluster does not
-pass); the ECO revision as a script on the routed cluster, with its own
-constraints and sign-off configuration (SIGNOFF PASS, run 41, on run 40); the hand-off
-views of every level and both revisions (`make views`, last built on runs 33, 40 and 41, with the stream ports' arcs within each revision's budgets).
+modes; the tile, signed off from an empty build folder (SIGNOFF PASS, run 49
+on `67a9e55`); the base cluster (SIGNOFF PASS, 30 checks, run 50) and the ECO
+revision as a script on its routed database (SIGNOFF PASS, 31 checks, run
+50), with every project script passing on both (flat timing in both modes at
+SS and FF, flat skew, channels, SLVT share, scan shift, reset, pin check);
+`signoff run --release` gives SIGNOFF PASS on all three configurations
+(tile, cluster, cluster_eco) on the databases of runs 49 and 50; the
+hand-off views of every level and both revisions (`make views`, built on
+runs 49 and 50, with the stream ports' arcs within each revision's budgets).
 
-Open, each with its figure in `signoff/pending`. Run 49, a `make -k -j3
-signoff` on commit `67a9e55` from an empty build folder, is the first clean
-run whose tile signs off (SIGNOFF PASS, 29 checks: setup +4.6 ps at SS, hold
-+1.4 ps at FF, no pin over the slew limit). Two changes of that commit closed
-the tile's last two points of runs 46 to 48: the ECO stage splits by location
-any net whose own wire brings a load within 10 ps of the slew limit at either
-corner (`flow/scripts/eco_slew_split.tcl`; run 48 had 5 pins 2.6 ps over at
-FF behind one INVx11 of 64 loads), and a marker of the router's own check
-that stays unchanged after both of its nets were routed again is left to
-sign-off's routing check and listed, where the stage used to stop (probe 49a
-on run 48's route, then run 49). The tile's earlier setup miss (runs 42 to
-47) was mended by the later clock leaves of `flow/scripts/useful_skew.tcl`
-(`runs/46-useful-skew.rst`).
+Run 50 closed the cluster's two clock misses of run 49 and its flat hold
+miss. The threshold-swap stage's clock balance had stopped after a fixed 12
+passes at 109.6 ps against its 85 ps target, without an error; it now runs
+until the window holds or no swap is left, also holds the 200 port registers
+of clk to 45 ps above their mean, and fails the stage on a miss
+(`flow/scripts/cluster_vt_balance.tcl`): clk ended at 83.3 ps after 17
+passes, sign-off's port skew at 39.1 ps against 58.8 ps (60.5 ps in run 49).
+The flat analysis read the main clock's scan inputs into the tiles some 27 ps
+below the tile's view; the fix stage now pads those paths to 40 ps by that
+view (`flow/scripts/cluster_fix.tcl`; 17 buffers), and flat hold at FF reads
++2.5 ps, on a path inside the tiles.
 
-The cluster of run 49 is not signed off: sign-off's clocks check fails (25 checks had passed and the kit's DRC deck was still running, 140 of 322 windows done, when the session's work ended, so no verdict line was written), and the project's flat timing at FF and flat skew at SS miss. Both
-of its misses, sign-off's port skew (60.5 ps against 58.8 ps on
-`u_ingress/fifo[436]`) and the project's flat skew at SS (112.6 ps against
-100 ps on clk), come from late leaves of the top's own tree: the
-threshold-swap stage's clock balance stops after its fixed 12 passes, each
-taking about 7 ps, at 109.6 ps against its 85 ps target
-(`build/cluster/6_vt_balance_slow.rpt`), and the stage does not stop when its
-target is missed. The flat hold at FF misses by 2.6 ps on `scan_in[8]` into
-the first scan flop of `u_tile_0_0` (and 0.9 ps on `scan_in[48]`), the class
-that flat timing reads 4 to 6 ps worse than the tile's view, while the fix
-stage pads port paths to 10 ps by that view. Run 44's routing-check and DRC
-markers did not appear in run 49's routing check; the flat setup miss on
-`scan_in[35]` of runs 38 to 44 is gone (+8.4 ps). The ECO revision of run 49
-was built, but its sign-off and its scripts had not run when the session's
-work ended.
+Open, in `signoff/pending`: run 50 is not a run from an empty build folder.
+It continued run 49's folder (commit `67a9e55`, from empty) from the first
+stage whose script changed, the cluster's threshold swaps; the tile and the
+cluster's stages before the swaps are run 49's, their inputs' content
+unchanged. A full `make signoff` from an empty folder on the current commit
+takes some 6 hours on this machine and has not been run. Release 1.0 is
+therefore not yet stated, although `signoff run --release` passes on every
+configuration: it waits for that run.
 
-Release 1.0 is not stated: `signoff run --release` was not run and the
-cluster is not signed off.
+The figures above come from commits `67a9e55` (tile, run 49) and `db0164b`
+(cluster and ECO revision, run 50); later commits change the census's kinds,
+the base's flat-timing rule (now both modes), documents and records.
 
 How the cluster was closed this far: the tree stage adds no dummy loads,
 feeds far clock buffers through repeaters and balances the roots to the
