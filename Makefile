@@ -117,11 +117,12 @@ bench:
 # judged while the cluster is built, and the cluster while its ECO revision is built. A level
 # is judged after the level below it, since its 'levels' check reads that level's result.
 # A level's verdict is kept in build/signoff/NAME.rc and does not stop the next level from
-# being judged; 'make signoff' then fails if any level or script failed, naming each.
+# being judged; 'make signoff' then fails if any level or script failed, naming each. Each level
+# writes its figures to runs/signoff.csv, to be committed with the run's record.
 .PHONY: signoff-tile signoff-cluster signoff-eco signoff-scripts
 
 signoff_level = rm -f build/signoff/$(2).rc; mkdir -p build/signoff; \
-                signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(2); echo $$? > build/signoff/$(2).rc
+                signoff run signoff/$(1).toml -j $(THREADS) --record --out build/signoff/$(2); echo $$? > build/signoff/$(2).rc
 
 signoff-tile: tile
 	$(call signoff_level,tile,tile)

@@ -101,8 +101,9 @@ set_output_delay {*}$ring_edge -min 0.0                           [get_ports $ri
 # Asynchronous resets
 # ============================================================================
 
-# Both resets are asynchronous at the cluster and enter one two-flop synchronizer each, so the pin
-# to the first stage is bounded to one clk period instead of being timed against a clock.
+# Both resets are asynchronous at the cluster and clear a two-flop synchronizer each. The pin is
+# bounded to one clk period to the synchronizer and, through its clear, to the root and the port
+# registers, so the stream and ring ports are 0 from the second edge of their clock after the fall.
 set_max_delay 1176.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # An asynchronous pin has no hold relation to either clock.

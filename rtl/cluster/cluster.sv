@@ -35,6 +35,8 @@ module cluster (
 
   logic [7:0] tile_rst_n;
   logic [7:0] tile_ring_rst_n;
+  logic       port_rst_n;
+  logic       ring_port_rst_n;
   logic       ingress_rst_n;
   logic       egress_rst_n;
   logic       top_rst_n;
@@ -46,10 +48,12 @@ module cluster (
     .rst_n             (rst_n),
     .ring_rst_n        (ring_rst_n),
     .tile_rst_n        (tile_rst_n),
+    .port_rst_n        (port_rst_n),
     .ingress_rst_n     (ingress_rst_n),
     .egress_rst_n      (egress_rst_n),
     .top_rst_n         (top_rst_n),
     .tile_ring_rst_n   (tile_ring_rst_n),
+    .ring_port_rst_n   (ring_port_rst_n),
     .master_ring_rst_n (master_ring_rst_n)
   );
 
@@ -412,6 +416,7 @@ module cluster (
   cluster_ingress u_ingress (
     .clk           (clk),
     .rst_n         (ingress_rst_n),
+    .port_rst_n    (port_rst_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -427,6 +432,7 @@ module cluster (
   cluster_egress u_egress (
     .clk           (clk),
     .rst_n         (egress_rst_n),
+    .port_rst_n    (port_rst_n),
     .row0_flit     (e_out_flit[0][3]),
     .row0_valid    (e_out_valid[0][3]),
     .row0_credit   (egress_credit[0]),
@@ -455,26 +461,27 @@ module cluster (
   logic [7:0]  bar_arrived;
 
   cluster_ring_master u_ring_master (
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (master_ring_rst_n),
-    .clk            (clk),
-    .rst_n          (top_rst_n),
-    .ring_cmd_data  (ring_cmd_data),
-    .ring_cmd_valid (ring_cmd_valid),
-    .ring_cmd_ready (ring_cmd_ready),
-    .ring_rsp_data  (ring_rsp_data),
-    .ring_rsp_valid (ring_rsp_valid),
-    .ring_out_data  (ring_data[0]),
-    .ring_out_valid (ring_valid[0]),
-    .ring_in_data   (ring_data[8]),
-    .ring_in_valid  (ring_valid[8]),
-    .acc_valid      (acc_valid),
-    .acc_write      (acc_write),
-    .acc_addr       (acc_addr),
-    .acc_wdata      (acc_wdata),
-    .acc_done       (acc_done),
-    .acc_rdata      (acc_rdata),
-    .acc_status     (acc_status)
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (master_ring_rst_n),
+    .ring_port_rst_n (ring_port_rst_n),
+    .clk             (clk),
+    .rst_n           (top_rst_n),
+    .ring_cmd_data   (ring_cmd_data),
+    .ring_cmd_valid  (ring_cmd_valid),
+    .ring_cmd_ready  (ring_cmd_ready),
+    .ring_rsp_data   (ring_rsp_data),
+    .ring_rsp_valid  (ring_rsp_valid),
+    .ring_out_data   (ring_data[0]),
+    .ring_out_valid  (ring_valid[0]),
+    .ring_in_data    (ring_data[8]),
+    .ring_in_valid   (ring_valid[8]),
+    .acc_valid       (acc_valid),
+    .acc_write       (acc_write),
+    .acc_addr        (acc_addr),
+    .acc_wdata       (acc_wdata),
+    .acc_done        (acc_done),
+    .acc_rdata       (acc_rdata),
+    .acc_status      (acc_status)
   );
 
   cluster_regs u_regs (

@@ -5,6 +5,7 @@
 module cluster_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   input  logic [33:0] row0_flit,
   input  logic        row0_valid,
@@ -201,13 +202,21 @@ module cluster_egress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
-      skid_valid    <= 1'b0;
+      skid_valid <= 1'b0;
     end else if (output_free) begin
-      m_axis_tvalid <= skid_valid | beat_pop;
-      skid_valid    <= 1'b0;
+      skid_valid <= 1'b0;
     end else if (beat_pop) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  // Valid also drops on port_rst_n, which falls a cycle after the pin, so no
+  // beat is shown while the reset is still on its way to the FIFOs.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (output_free) begin
+      m_axis_tvalid <= skid_valid | beat_pop;
     end
   end
 

@@ -5,6 +5,7 @@
 module cluster_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   input  logic [63:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -73,7 +74,6 @@ module cluster_ingress (
       write_pointer <= 4'd0;
       read_pointer  <= 4'd0;
       count         <= 5'd0;
-      s_axis_tready <= 1'b0;
     end else begin
       if (in_valid) begin
         write_pointer <= write_pointer + 4'd1;
@@ -81,7 +81,16 @@ module cluster_ingress (
       if (pop) begin
         read_pointer <= read_pointer + 4'd1;
       end
-      count         <= count_next;
+      count <= count_next;
+    end
+  end
+
+  // Ready also drops on port_rst_n, which falls a cycle after the pin, so no
+  // beat is taken while the reset is still on its way to the FIFO.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      s_axis_tready <= 1'b0;
+    end else begin
       s_axis_tready <= reserved_next < 5'(DEPTH);
     end
   end

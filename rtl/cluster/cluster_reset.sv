@@ -9,17 +9,24 @@ module cluster_reset (
   input  logic       ring_rst_n,
 
   output logic [7:0] tile_rst_n,
+  output logic       port_rst_n,
   output logic       ingress_rst_n,
   output logic       egress_rst_n,
   output logic       top_rst_n,
 
   output logic [7:0] tile_ring_rst_n,
+  output logic       ring_port_rst_n,
   output logic       master_ring_rst_n
 );
 
   // Every leaf sits at the same depth, so all blocks leave reset in one
   // cycle. Each leaf is its own register so that it can be placed by its
   // destination, and the keep attribute stops synthesis from merging them.
+
+  // The synchronizers clear with their pin, and their output also resets the
+  // registers that drive the handshake ports. Those ports then fall one
+  // cycle after the pin, well before the leaves reach the logic behind them,
+  // and they rise only after the leaves have released that logic.
 
   // ==========================================================================
   // clk domain
@@ -28,11 +35,13 @@ module cluster_reset (
   logic rst_n_sync;
   logic rst_n_root;
 
-  sync_2ff u_sync_rst_n (
-    .clk (clk),
-    .d   (rst_n),
-    .q   (rst_n_sync)
+  reset_sync u_sync_rst_n (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .q     (rst_n_sync)
   );
+
+  assign port_rst_n = rst_n_sync;
 
   logic [10:0] rst_n_leaf;
 
@@ -59,11 +68,13 @@ module cluster_reset (
   logic ring_rst_n_sync;
   logic ring_rst_n_root;
 
-  sync_2ff u_sync_ring_rst_n (
-    .clk (ring_clk),
-    .d   (ring_rst_n),
-    .q   (ring_rst_n_sync)
+  reset_sync u_sync_ring_rst_n (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .q     (ring_rst_n_sync)
   );
+
+  assign ring_port_rst_n = ring_rst_n_sync;
 
   logic [8:0] ring_rst_n_leaf;
 

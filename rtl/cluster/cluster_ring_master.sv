@@ -5,6 +5,7 @@
 module cluster_ring_master (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_port_rst_n,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -50,15 +51,24 @@ module cluster_ring_master (
     if (!ring_rst_n) begin
       command_position <= 3'd0;
       outstanding      <= 1'b0;
-      ring_cmd_ready   <= 1'b0;
       ring_out_valid   <= 1'b0;
     end else begin
       if (transfer) begin
         command_position <= (command_position == 3'd6) ? 3'd0 : command_position + 3'd1;
       end
       outstanding    <= frame_sent | (outstanding & ~frame_answered);
-      ring_cmd_ready <= ~(frame_sent | (outstanding & ~frame_answered));
       ring_out_valid <= transfer;
+    end
+  end
+
+  // Ready and the response valid also drop on ring_port_rst_n, which falls a
+  // cycle after the pin, so the host sees no transfer while the reset is
+  // still on its way to the master.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n || !ring_port_rst_n) begin
+      ring_cmd_ready <= 1'b0;
+    end else begin
+      ring_cmd_ready <= ~(frame_sent | (outstanding & ~frame_answered));
     end
   end
 
@@ -110,7 +120,6 @@ module cluster_ring_master (
     if (!ring_rst_n) begin
       response_position <= 3'd0;
       refused           <= 1'b0;
-      ring_rsp_valid    <= 1'b0;
     end else begin
       if (node_valid) begin
         response_position <= (response_position == 3'd6) ? 3'd0 : response_position + 3'd1;
@@ -118,6 +127,13 @@ module cluster_ring_master (
           refused <= node_data[7];
         end
       end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n || !ring_port_rst_n) begin
+      ring_rsp_valid <= 1'b0;
+    end else begin
       ring_rsp_valid <= node_valid;
     end
   end
