@@ -18,7 +18,8 @@ and column c (0 west to 3 east), and its index is t = 4r + c.
 Two clocks are used. ``clk`` runs at 850 MHz (1.176 ns) and ``ring_clk`` at
 100 MHz (10 ns), and they are asynchronous to each other. All registers are
 32 bits wide and little-endian, and all reset values are 0 unless a table says
-otherwise.
+otherwise. Bits outside the listed fields read as 0, and writes to them are
+ignored.
 
 2 Tile ports
 ============
@@ -226,7 +227,10 @@ The following outcomes are defined where requests meet in the router.
      - Outcome
    * - Two heads request a common output
      - One rotating priority over W, N, S and L decides for every output. The
-       loser waits. Neither holds any output meanwhile.
+       loser waits. Neither holds any output meanwhile. The priority's pointer
+       moves on by one input in each cycle in which its input has no head
+       requesting or is granted, so it stops at the first waiting input that it
+       reaches.
    * - Two heads with disjoint masks
      - Both may be granted in the same cycle.
    * - A head that waits for a credit
@@ -355,9 +359,10 @@ the start, and a start while busy is ignored.
 The core runs RV32E (base integer instructions, registers x0 to x15) from the
 instruction SRAM. It is held in reset while ``CTRL.run`` is 0 and starts at
 address 0 when ``run`` is set. ``ecall`` and ``ebreak`` stop it and set
-``STATUS.halted``. An illegal instruction, a misaligned access, a fetch beyond
-0x3FC or an access outside the map stops it and sets ``STATUS.fault``. The
-core's address map is given below.
+``STATUS.halted``. An illegal instruction, a misaligned access, a jump or taken
+branch to an address that is not a multiple of 4, a fetch beyond 0x3FC or an
+access outside the map stops it and sets ``STATUS.fault``. The core's address
+map is given below.
 
 .. list-table:: Core address map
    :header-rows: 1
@@ -385,7 +390,8 @@ the same cycle are served ring first.
 The tile registers are reached from the ring at the offsets below and from the
 core at 0x2000_0000 plus the offset. From the ring, any other offset or a
 misaligned address is answered with status 2. From the core, an unlisted
-offset is a fault.
+offset is a fault. A read of a write-only register returns 0, from the ring
+with status 0 and from the core without a fault.
 
 .. list-table:: Tile registers
    :header-rows: 1
@@ -399,7 +405,7 @@ offset is a fault.
      - ``CTRL``
      - RW
      - [0] run. Every write stops the core for one cycle, so writing 1 restarts
-       it at address 0.
+       it at address 0. ``run`` keeps its value when the core stops.
    * - 0x004
      - ``STATUS``
      - R, W1C [5:2]
@@ -476,7 +482,8 @@ offset is a fault.
    * - 0x414
      - ``MAC_CTRL``
      - W, R [0] busy
-     - [0] start, [1] clear accumulators
+     - [0] start, [1] clear accumulators. [1] clears the accumulators at the
+       start of this burst, and has no effect without [0].
    * - 0x420 + 4i
      - ``MAC_ACC[i]``
      - R
@@ -507,8 +514,10 @@ offset is a fault.
      - RW, ring only
      - 32-bit access at the core's byte offset
 
-Writing ``BAR[0]`` with 1 asserts ``bar_arrive``. It falls in the cycle after
-``bar_release`` is sampled high.
+Writing ``BAR[0]`` with 1 asserts ``bar_arrive``. Writing 0 has no effect.
+``bar_arrive`` is low from the second cycle after the cycle in which
+``bar_release`` is high. A tile must not write ``BAR[0]`` with 1 while ``BAR``
+reads 1.
 
 9 Register ring
 ===============
@@ -576,10 +585,12 @@ A reset of one clock domain alone neither replays nor invents a ring access.
   An access that the ``clk`` domain had not finished when ``rst_n`` fell is
   answered with status 1. The access is not performed after the reset ends,
   whatever the length of the reset pulse.
-* While ``ring_rst_n`` is low, the ring carries nothing and the master accepts
-  no command. Frames in flight are lost. An access that the ``clk`` domain had
-  already taken is completed there, and no response is sent for it. No
-  ``clk``-domain register changes because of a ring reset.
+* While ``ring_rst_n`` is low, the ring carries nothing and, from the third
+  edge of ``ring_clk`` after the fall, the master accepts no command
+  (Diopside-TILE specification, section 2.5). Frames in flight are lost. An
+  access that the ``clk`` domain had already taken is completed there, and no
+  response is sent for it. No ``clk``-domain register changes because of a
+  ring reset.
 
 9.4 Master
 ----------
@@ -709,9 +720,10 @@ of six entries. When both rows have a flit, it forms a beat from row 0 (bits
 tail marks, or both are not heads and have equal tail marks. The tail mark
 gives ``m_axis_tlast``. Any other pair sets the sticky pair error
 (``STATUS[0]`` of the cluster registers), and each row then discards flits up
-to and including its next tail before pairing resumes. ``m_axis_tvalid`` is
-low while the ``clk`` domain is in reset. The egress sustains one beat per
-cycle while ``m_axis_tready`` is high.
+to and including its next tail before pairing resumes. The mismatched flits are
+the first that each row discards, so a row whose mismatched flit is a tail
+discards nothing more. ``m_axis_tvalid`` is low while the ``clk`` domain is in
+reset. The egress sustains one beat per cycle while ``m_axis_tready`` is high.
 
 10.4 Barrier
 ------------

@@ -97,23 +97,35 @@ hold repair (section 7).
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Both are asynchronous at the cluster pins. In ``cluster_reset`` each
-passes one two-flop synchronizer and a root register, and then one leaf
-register for each tile and for each block of the top. The leaves sit at equal
-depth and are placed beside their destinations. All tiles and the top leave
-reset in the same cycle, and the tile reset ports are synchronous. The flops
-behind them use synchronous resets. The clocks must run while a
-reset is asserted.
+pin enters a reset synchronizer (``reset_sync``) of two flops, which the pin
+clears asynchronously and whose output is released through both flops. The synchronizer
+drives a root register, and the root drives one leaf register for each tile
+and for each block of the top. The leaves sit at equal depth and are placed
+beside their destinations. All tiles and the top leave reset in the same
+cycle, and the tile reset ports are synchronous. The flops behind them use
+synchronous resets. The clocks must run while a reset is asserted.
 
-Assertion and release both reach the logic four cycles after the pin, give or
-take one cycle of synchronizer sampling. A reset pulse must last at least three
-cycles of its clock, which gives the synchronizer at least two clean
-sampling edges inside the pulse. The first reset after power-up must last at
-least six cycles of its clock. Until the assertion reaches the logic, the
-ports show the registers' power-up state, and a shorter first pulse can end
-before that, so that a power-up value such as a stray ``ring_rsp_valid`` byte
-appears after the pin is released. Because all link partners in the cluster are
-reset through the same leaf depth, no flit is half sent across a link at
-reset.
+Reset timing is counted in rising edges of the pin's own clock after the pin
+changes, edge 1 being the first. The table below gives the edge at which each
+stage follows the pin.
+
+=========================  ==============  ==============
+Stage                      After the fall  After the rise
+=========================  ==============  ==============
+Synchronizer, first flop   with the pin    edge 1
+Synchronizer, output       with the pin    edge 2
+Root register              edge 1          edge 3
+Leaf registers             edge 2          edge 4
+=========================  ==============  ==============
+
+The constraints bound the path from each reset pin to one ``clk`` period, so
+in silicon a register can take the fall one edge later than the table gives.
+After the rise, every stage is one edge later when the synchronizer samples
+the rising pin late. The logic is therefore released four cycles after the pin
+rises, give or take one cycle. A reset pulse must last at least three cycles
+of its clock (Diopside-TILE interface, section 10.1). Because all link partners
+in the cluster are reset through the same leaf depth, no flit is half sent
+across a link at reset.
 
 2.3 Reset of the clk domain alone
 ---------------------------------
@@ -164,6 +176,18 @@ Tile ring input            bytes ignored             first cycle after ``ring_rs
 ``ring_cmd_*``             ``ring_cmd_ready`` 0      when the registered ready rises
 Ring request to a tile     answered with status 1    once the ring side sees ``rst_n`` high
 =========================  ========================  =========================================
+
+At the cluster, the output registers of ``s_axis_tready`` and
+``m_axis_tvalid`` (``clk``) and of ``ring_cmd_ready`` and ``ring_rsp_valid``
+(``ring_clk``) are reset by the synchronizer of their own pin as well as by
+their leaf. With the edges counted as in section 2.2, these ports are cleared
+at edge 1 after the fall, or at edge 2 at the latest. A transfer can therefore
+still take place at edges 1 and 2, and none from edge 3 on. The ports then stay
+0 while the pin is low and until the logic behind them has been released.
+After the rise they can first become 1 after edge 5, or one edge later when the
+synchronizer samples the rising pin late. At power-up, with the pin low and the
+clock running, they are 0 from the second rising edge of their clock at the
+latest.
 
 Each reset is tested alone, in the middle of traffic, and with an access
 offered in the first cycle after the reset ends (section 9).
@@ -217,7 +241,8 @@ Banks                 ``tile_bank``       four 256x64 macros, one arbiter each
 ====================  ==================  ===========================================
 
 SRAMs are instantiated through the wrappers ``sram_256x64`` and
-``sram_256x32``, and synchronizers through ``sync_2ff``.
+``sram_256x32``, and synchronizers through ``sync_2ff``, except the reset
+synchronizers of the cluster, which are ``reset_sync``.
 
 The plan sized the units at 21,500 cells in all, and about 24,000 with the
 cells that repair adds (section 6.6). The design is much larger, with
@@ -814,10 +839,11 @@ cells is counted on the routed count (section 8).
 =======================
 
 Full scan is used throughout. ASAP7 scan flops have no asynchronous reset,
-and the design resets synchronously. Synthesis maps the flops to plain flops
-that have an ``SDFH*`` scan twin, and scan insertion swaps the twins in.
-``DFFHQx4`` has no scan twin and is not used. The synchronizer flops are not
-scanned. Chains are split by clock domain, are stitched after placement, and
+so the design resets synchronously. The only exception is the two flops of
+each reset synchronizer, which their pin clears. Synthesis maps the flops to
+plain flops that have an ``SDFH*`` scan twin, and scan insertion swaps the
+twins in. ``DFFHQx4`` has no scan twin and is not used. The synchronizer
+flops, the reset synchronizers among them, are not scanned. Chains are split by clock domain, are stitched after placement, and
 hold at most 600 flops each.
 
 =========  ======  ============  ================================================
