@@ -114,8 +114,9 @@ bench:
 # Sign-off of every level, tile first, then the ECO revision, then the project's own scripts
 # ----------------------------------------------------------------------------
 # Each level's sign-off is a target of its own, so that under 'make -j3 signoff' the tile is
-# judged while the cluster is built, and the cluster while its ECO revision is built. A level
-# is judged after the level below it, since its 'levels' check reads that level's result.
+# judged while the cluster is built, and both cluster revisions side by side. A level is judged
+# after the level below it, since its 'levels' check reads that level's result; the ECO
+# revision's level below is the tile, as the base's is.
 # A level's verdict is kept in build/signoff/NAME.rc and does not stop the next level from
 # being judged; 'make signoff' then fails if any level or script failed, naming each. Each level
 # writes its figures to runs/signoff.csv, to be committed with the run's record.
@@ -130,7 +131,7 @@ signoff-tile: tile
 signoff-cluster: signoff-tile cluster-gds
 	$(call signoff_level,cluster,cluster)
 
-signoff-eco: signoff-cluster eco-gds
+signoff-eco: signoff-tile eco-gds
 	$(call signoff_level,cluster_eco,cluster_eco)
 
 signoff-scripts: signoff-cluster signoff-eco
