@@ -41,6 +41,18 @@ class cluster_bench;
   localparam int PACKET_BEATS    = 64;
   localparam int WORKLOAD_WINDOW = 3072;
 
+  // Edges of a pin's own clock, counted from its change or from the start. A port can
+  // still transfer at the entry edges after the pin falls, and it stays 0 up to the
+  // release edge after the pin rises.
+  localparam int RESET_ENTRY_EDGES   = 2;
+  localparam int RESET_RELEASE_EDGES = 5;
+
+  // handshake ports held by the resets
+  localparam int INGRESS_READY  = 0;
+  localparam int EGRESS_VALID   = 1;
+  localparam int COMMAND_READY  = 2;
+  localparam int RESPONSE_VALID = 3;
+
   virtual cluster_tb_if vif;
   cluster_model         model;
   int                   errors;
@@ -74,13 +86,20 @@ class cluster_bench;
   int watchdog_us;
 
   // reset measurements
-  int          clk_entry_latency;
   bit          release_armed;
   longint      first_ready_cycle;
   longint      first_accept_cycle;
   logic [1:0]  inflight_status;
   logic [31:0] inflight_data;
   bit          inflight_done;
+
+  // port timing at the last change of each reset pin
+  string       port_name[4];
+  bit          port_high_at_fall[4];
+  bit          port_flagged[4];
+  int          port_clear_edge[4];
+  int          port_set_edge[4];
+  int          ring_rx_count;
 
   function new(virtual cluster_tb_if bench_if);
     vif                = bench_if;
@@ -98,10 +117,17 @@ class cluster_bench;
     source_gap_percent = 0;
     sink_stall_percent = 0;
     stall_state        = 32'h1234_5678;
-    clk_entry_latency  = -1;
     release_armed      = 1'b0;
     first_ready_cycle  = -1;
     first_accept_cycle = -1;
+    ring_rx_count      = 0;
+    port_name          = '{"s_axis_tready", "m_axis_tvalid", "ring_cmd_ready", "ring_rsp_valid"};
+    foreach (port_name[i]) begin
+      port_high_at_fall[i] = 1'b0;
+      port_flagged[i]      = 1'b0;
+      port_clear_edge[i]   = -1;
+      port_set_edge[i]     = -1;
+    end
   endfunction
 
   // ==========================================================================
@@ -114,6 +140,75 @@ class cluster_bench;
 
   function void note(string message);
     $display("NOTE  %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // ==========================================================================
+  // Ports against the reset pins
+  // ==========================================================================
+  function string port_pin(int port);
+    return port < COMMAND_READY ? "rst_n" : "ring_rst_n";
+  endfunction
+
+  function string port_clock(int port);
+    return port < COMMAND_READY ? "clk" : "ring_clk";
+  endfunction
+
+  // One edge of the port's clock while its pin is low
+  function void port_entry(int port, int edge_number, logic value);
+    if (edge_number == 1) begin
+      port_high_at_fall[port] = value;
+      port_flagged[port]      = 1'b0;
+      port_clear_edge[port]   = -1;
+    end
+    if (port_high_at_fall[port] && port_clear_edge[port] < 0 && !value)
+      port_clear_edge[port] = edge_number - 1;
+    if (edge_number > RESET_ENTRY_EDGES && value && !port_flagged[port]) begin
+      fail($sformatf("%s high at %s edge %0d after %s fell", port_name[port], port_clock(port),
+                     edge_number, port_pin(port)));
+      port_flagged[port] = 1'b1;
+    end
+  endfunction
+
+  // One edge of the port's clock while its pin is high
+  function void port_release(int port, int edge_number, logic value);
+    if (edge_number == 1) begin
+      port_flagged[port]  = 1'b0;
+      port_set_edge[port] = -1;
+    end
+    if (value && port_set_edge[port] < 0) port_set_edge[port] = edge_number - 1;
+    if (edge_number <= RESET_RELEASE_EDGES && value && !port_flagged[port]) begin
+      fail($sformatf("%s high at %s edge %0d after %s rose, before the logic behind it is released",
+                     port_name[port], port_clock(port), edge_number, port_pin(port)));
+      port_flagged[port] = 1'b1;
+    end
+  endfunction
+
+  // The last pulse must have caught the port high, so that its entry was exercised.
+  function void port_entry_check(int port);
+    if (!port_high_at_fall[port]) begin
+      fail($sformatf("%s was low when %s fell", port_name[port], port_pin(port)));
+      return;
+    end
+    if (port_clear_edge[port] < 0)
+      note($sformatf("%s not cleared while %s was low", port_name[port], port_pin(port)));
+    else
+      note($sformatf("%s cleared at %s edge %0d after %s fell", port_name[port], port_clock(port),
+                     port_clear_edge[port], port_pin(port)));
+  endfunction
+
+  // A ready port with room behind it is set at the release edge, or one edge later when the
+  // synchronizer samples the rising pin late.
+  function void port_release_check(int port);
+    if (port_set_edge[port] < 0)
+      fail($sformatf("%s still low after %s rose", port_name[port], port_pin(port)));
+    else if (port_set_edge[port] == 0)
+      note($sformatf("%s already high when %s rose", port_name[port], port_pin(port)));
+    else if (port_set_edge[port] > RESET_RELEASE_EDGES + 1)
+      fail($sformatf("%s set late, at %s edge %0d after %s rose", port_name[port], port_clock(port),
+                     port_set_edge[port], port_pin(port)));
+    else
+      note($sformatf("%s set at %s edge %0d after %s rose", port_name[port], port_clock(port),
+                     port_set_edge[port], port_pin(port)));
   endfunction
 
   // ==========================================================================
@@ -690,7 +785,6 @@ class cluster_bench;
     while (ring_tx_count < target) @(posedge vif.ring_clk);
 
     #1.7;
-    clk_entry_latency = -1;
     vif.rst_n = 1'b0;
     accepted = ingress_count;
     note($sformatf("rst_n asserted after %0d beats, %0d into a packet; %0d egress beats seen",
@@ -703,7 +797,6 @@ class cluster_bench;
     while (!inflight_done) @(posedge vif.ring_clk);
     if (inflight_status != RING_IN_RESET)
       fail($sformatf("ring write in flight at rst_n: status %0d, expected 1", inflight_status));
-    note($sformatf("clk domain ports idle %0d cycles after rst_n fell", clk_entry_latency));
 
     // Access while the clk domain is held in reset
     ring_access(FRAME_WRITE, CLUSTER_HOP, CREG_BAR_MASK, 32'h33, status, data);
@@ -729,8 +822,8 @@ class cluster_bench;
     join_none
     while (first_accept_cycle < 0) @(posedge vif.clk);
     release_armed = 1'b0;
-    note($sformatf("s_axis_tready rose %0d cycles after rst_n release, first beat taken %0d cycles after",
-                   first_ready_cycle - release_cycle, first_accept_cycle - release_cycle));
+    note($sformatf("s_axis_tready set at clk edge %0d after rst_n rose, first beat taken at edge %0d",
+                   first_ready_cycle - release_cycle, first_accept_cycle - release_cycle + 1));
     if (first_accept_cycle != first_ready_cycle)
       fail("first beat after rst_n was not taken in the first ready cycle");
 
@@ -756,6 +849,77 @@ class cluster_bench;
       fail($sformatf("after rst_n: %0d egress beats, expected %0d", egress_count - accepted,
                      3 * PACKET_BEATS));
     cluster_expect(CREG_STATUS, 32'h0);
+
+    reset_clk_short_pulse();
+  endtask
+
+  // A three-cycle rst_n pulse while stream 0 runs through with a stalling sink. The source,
+  // reset by the same pin, offers a header-only beat as soon as it leaves reset. ROUTE is 0
+  // after the reset, so tiles (0,0) and (1,0) must discard that head and flag noroute_err.
+  task reset_clk_short_pulse();
+    int     accepted;
+    int     accept_edge;
+    longint release_cycle;
+
+    configure_pass_through(0);
+    sink_stall_percent = 20;
+    for (int p = 0; p < 8; p++) queue_packet(0, PACKET_BEATS);
+    accepted = ingress_count;
+    for (int wait_count = 0; ingress_count - accepted < 2 * PACKET_BEATS; wait_count++) begin
+      if (wait_count == 2000) begin
+        fail("stream 0 did not start before the short rst_n pulse");
+        aborted = 1'b1;
+        return;
+      end
+      @(posedge vif.clk);
+    end
+
+    // Both ports high when the pin falls
+    for (int wait_count = 0; wait_count < 200; wait_count++) begin
+      @(posedge vif.clk);
+      #0.1;
+      if (vif.s_axis_tready && vif.m_axis_tvalid) break;
+    end
+    #0.3;
+    vif.rst_n = 1'b0;
+    source_enable = 1'b0;
+    source_queue.delete();
+    wait_cycles(3);
+
+    #0.4;
+    queue_packet(0, 1);
+    source_enable = 1'b1;
+    vif.rst_n = 1'b1;
+    model.reset_clk_domain();
+    release_cycle      = vif.cycle;
+    first_ready_cycle  = -1;
+    first_accept_cycle = -1;
+    release_armed      = 1'b1;
+    for (int wait_count = 0; first_accept_cycle < 0; wait_count++) begin
+      if (wait_count == 100) break;
+      @(posedge vif.clk);
+    end
+    release_armed = 1'b0;
+    port_entry_check(INGRESS_READY);
+    port_entry_check(EGRESS_VALID);
+    port_release_check(INGRESS_READY);
+
+    accept_edge = int'(first_accept_cycle - release_cycle) + 1;
+    if (first_accept_cycle < 0)
+      fail("head offered after the short rst_n pulse was never taken");
+    else if (accept_edge <= RESET_RELEASE_EDGES)
+      fail($sformatf("head taken at clk edge %0d after rst_n rose, before the ingress left reset",
+                     accept_edge));
+    else
+      note($sformatf("head taken at clk edge %0d after rst_n rose", accept_edge));
+
+    // Dropped in the first column
+    wait_cycles(50);
+    if (!model.noroute_err[0] || !model.noroute_err[4]) fail("model: head after the short pulse not dropped");
+    status_expect_model(0);
+    status_expect_model(4);
+    tile_expect(0, REG_STATUS, 32'h1 << STATUS_NOROUTE, 32'h1 << STATUS_NOROUTE);
+    tile_expect(4, REG_STATUS, 32'h1 << STATUS_NOROUTE, 32'h1 << STATUS_NOROUTE);
   endtask
 
   // ==========================================================================
@@ -788,8 +952,8 @@ class cluster_bench;
     release_ring_cycle = vif.ring_cycle;
     if (ring_tx_count != target - 1) fail("ring command byte accepted during ring_rst_n");
     while (ring_tx_count < target) @(posedge vif.ring_clk);
-    note($sformatf("first command byte taken %0d ring cycles after ring_rst_n release",
-                   ring_tx_cycle - release_ring_cycle));
+    note($sformatf("first command byte taken at ring_clk edge %0d after ring_rst_n rose",
+                   ring_tx_cycle - release_ring_cycle + 1));
     if (ring_responses.size() != 0) fail("response of the lost frame arrived");
 
     for (int wait_count = 0; ring_responses.size() == 0 && wait_count < 400; wait_count++)
@@ -859,6 +1023,102 @@ class cluster_bench;
     wait_ring_cycles(10);
     tile_expect(5, reg_route(LOST_STREAM), 32'h0);
     cluster_expect(CREG_BAR_MASK, 32'h0);
+
+    tile_write(7, REG_OUT_EN, {28'h0, MASK_E | MASK_L});
+    ring_reset_cut_response();
+    ring_reset_idle_master();
+  endtask
+
+  // A three-cycle ring_rst_n pulse that falls after the second byte of a response. No byte
+  // may follow once the pin has risen, and the next read must work.
+  task ring_reset_cut_response();
+    frame_t request;
+    int     received;
+
+    request  = ring_frame(FRAME_READ, RING_OK, 4'd7, REG_OUT_EN, 32'h0);
+    received = ring_rx_count;
+    for (int i = 0; i < 7; i++) ring_tx_queue.push_back(frame_byte(request, i));
+    for (int wait_count = 0; ring_rx_count < received + 2; wait_count++) begin
+      if (wait_count == 400) begin
+        fail($sformatf("no ring response to request %h", request));
+        aborted = 1'b1;
+        return;
+      end
+      @(posedge vif.ring_clk);
+    end
+
+    #2.1;
+    vif.ring_rst_n = 1'b0;
+    wait_ring_cycles(3);
+    #2.1;
+    vif.ring_rst_n = 1'b1;
+    received = ring_rx_count;
+    wait_ring_cycles(40);
+    port_entry_check(RESPONSE_VALID);
+    port_release_check(COMMAND_READY);
+    if (ring_rx_count != received)
+      fail($sformatf("%0d bytes of the cut response after ring_rst_n rose", ring_rx_count - received));
+    if (ring_responses.size() != 0) fail("cut response delivered as a frame");
+
+    tile_expect(7, REG_OUT_EN, {28'h0, MASK_E | MASK_L});
+  endtask
+
+  // A three-cycle ring_rst_n pulse on an idle master. The host, reset by the same pin,
+  // offers a read from its first cycle out of reset. The master must refuse the bytes until
+  // it has been released, then take the whole frame and answer it once.
+  task ring_reset_idle_master();
+    frame_t request;
+    frame_t response;
+    int     target;
+    int     accept_edge;
+    int     received;
+    longint release_ring_cycle;
+
+    wait_ring_cycles(4);
+    #2.1;
+    vif.ring_rst_n = 1'b0;
+    wait_ring_cycles(3);
+    #2.1;
+    request = ring_frame(FRAME_READ, RING_OK, 4'd7, REG_OUT_EN, 32'h0);
+    target  = ring_tx_count + 1;
+    for (int i = 0; i < 7; i++) ring_tx_queue.push_back(frame_byte(request, i));
+    vif.ring_rst_n     = 1'b1;
+    release_ring_cycle = vif.ring_cycle;
+    for (int wait_count = 0; ring_tx_count < target; wait_count++) begin
+      if (wait_count == 100) begin
+        fail("ring_cmd_ready never rose after a short ring_rst_n pulse");
+        aborted = 1'b1;
+        return;
+      end
+      @(posedge vif.ring_clk);
+    end
+    port_entry_check(COMMAND_READY);
+    port_release_check(COMMAND_READY);
+    accept_edge = int'(ring_tx_cycle - release_ring_cycle) + 1;
+    if (accept_edge <= RESET_RELEASE_EDGES)
+      fail($sformatf("command byte taken at ring_clk edge %0d after ring_rst_n rose, before the master left reset",
+                     accept_edge));
+    else
+      note($sformatf("first command byte taken at ring_clk edge %0d after ring_rst_n rose", accept_edge));
+
+    for (int wait_count = 0; ring_responses.size() == 0; wait_count++) begin
+      if (wait_count == 400) begin
+        fail($sformatf("no ring response to request %h offered after a short ring_rst_n pulse", request));
+        aborted = 1'b1;
+        return;
+      end
+      @(posedge vif.ring_clk);
+    end
+    response = ring_responses.pop_front();
+    if (response != ring_expected_response(request, RING_OK, {28'h0, MASK_E | MASK_L}))
+      fail($sformatf("read after a short ring_rst_n pulse: response %h", response));
+
+    // No stray bytes or frames
+    received = ring_rx_count;
+    wait_ring_cycles(40);
+    if (ring_rx_count != received || ring_responses.size() != 0)
+      fail($sformatf("%0d response bytes without a request after a short ring_rst_n pulse",
+                     ring_rx_count - received));
   endtask
 
   // ==========================================================================
@@ -1802,9 +2062,7 @@ endclass
 // ============================================================================
 module cluster_tb;
 
-  localparam real RING_PERIOD_NS     = 10.0;
-  localparam int  RESET_ENTRY_CYCLES = 8;      // rst_n fall to ports idle, clk cycles
-  localparam int  RING_RESET_ENTRY   = 6;      // ring_rst_n fall to ports idle, ring cycles
+  localparam real RING_PERIOD_NS = 10.0;
 
   cluster_tb_if bus ();
   cluster_bench bench;
@@ -1855,8 +2113,53 @@ module cluster_tb;
   always @(posedge bus.ring_clk) bus.ring_cycle <= bus.ring_cycle + 1;
 
   // ==========================================================================
+  // Reset monitors
+  // ==========================================================================
+  // Edges of each clock since its reset pin last changed, or since the start
+  int clk_reset_edges    = 0;
+  int clk_release_edges  = 0;
+  int ring_reset_edges   = 0;
+  int ring_release_edges = 0;
+
+  always @(posedge bus.clk) begin
+    if (!bus.rst_n) begin
+      bench.port_entry(cluster_bench::INGRESS_READY, clk_reset_edges + 1, bus.s_axis_tready);
+      bench.port_entry(cluster_bench::EGRESS_VALID, clk_reset_edges + 1, bus.m_axis_tvalid);
+      clk_reset_edges   <= clk_reset_edges + 1;
+      clk_release_edges <= 0;
+    end else begin
+      bench.port_release(cluster_bench::INGRESS_READY, clk_release_edges + 1, bus.s_axis_tready);
+      bench.port_release(cluster_bench::EGRESS_VALID, clk_release_edges + 1, bus.m_axis_tvalid);
+      clk_release_edges <= clk_release_edges + 1;
+      clk_reset_edges   <= 0;
+    end
+
+    if (bench.release_armed && bus.s_axis_tready && bench.first_ready_cycle < 0)
+      bench.first_ready_cycle = bus.cycle;
+    if (bench.release_armed && bus.s_axis_tready && bus.s_axis_tvalid && bench.first_accept_cycle < 0)
+      bench.first_accept_cycle = bus.cycle;
+  end
+
+  always @(posedge bus.ring_clk) begin
+    if (!bus.ring_rst_n) begin
+      bench.port_entry(cluster_bench::COMMAND_READY, ring_reset_edges + 1, bus.ring_cmd_ready);
+      bench.port_entry(cluster_bench::RESPONSE_VALID, ring_reset_edges + 1, bus.ring_rsp_valid);
+      ring_reset_edges   <= ring_reset_edges + 1;
+      ring_release_edges <= 0;
+    end else begin
+      bench.port_release(cluster_bench::COMMAND_READY, ring_release_edges + 1, bus.ring_cmd_ready);
+      bench.port_release(cluster_bench::RESPONSE_VALID, ring_release_edges + 1, bus.ring_rsp_valid);
+      ring_release_edges <= ring_release_edges + 1;
+      ring_reset_edges   <= 0;
+    end
+  end
+
+  // ==========================================================================
   // Stream source and sink
   // ==========================================================================
+  logic        sink_held = 1'b0;
+  logic [64:0] sink_held_beat;
+
   // A beat once offered stays offered until it is taken.
   always @(posedge bus.clk) begin
     logic held;
@@ -1871,47 +2174,22 @@ module cluster_tb;
       bus.s_axis_tvalid <= 1'b0;
     end
 
-    // The egress register holds its power-up state until the reset reaches it, so nothing is
-    // taken while rst_n is low; the reset monitor below bounds that window.
-    if (bus.rst_n && bus.m_axis_tvalid && bus.m_axis_tready) bench.egress_taken(bus.m_axis_tdata, bus.m_axis_tlast);
+    // The egress register shows its power-up or pre-reset state until the reset reaches it.
+    // A beat taken at the entry edges after rst_n falls, or after the start, is lost to the
+    // reset of the sink. Every other beat is judged.
+    if (bus.m_axis_tvalid && bus.m_axis_tready &&
+        (bus.rst_n || clk_reset_edges >= cluster_bench::RESET_ENTRY_EDGES))
+      bench.egress_taken(bus.m_axis_tdata, bus.m_axis_tlast);
+
+    // Outside a reset, a beat shown stays unchanged until it is taken.
+    if (bus.rst_n && sink_held && !bus.m_axis_tvalid)
+      bench.fail("m_axis_tvalid dropped without a handshake");
+    if (bus.rst_n && sink_held && bus.m_axis_tvalid && {bus.m_axis_tlast, bus.m_axis_tdata} !== sink_held_beat)
+      bench.fail("m_axis beat changed before its handshake");
+    sink_held      <= bus.rst_n && bus.m_axis_tvalid && !bus.m_axis_tready;
+    sink_held_beat <= {bus.m_axis_tlast, bus.m_axis_tdata};
+
     bus.m_axis_tready <= !bench.idle_draw(bench.sink_stall_percent);
-  end
-
-  // ==========================================================================
-  // Reset monitors
-  // ==========================================================================
-  int clk_reset_cycles  = 0;
-  int ring_reset_cycles = 0;
-
-  always @(posedge bus.clk) begin
-    if (!bus.rst_n) begin
-      clk_reset_cycles <= clk_reset_cycles + 1;
-      if (!bus.s_axis_tready && !bus.m_axis_tvalid && bench.clk_entry_latency < 0)
-        bench.clk_entry_latency = clk_reset_cycles;
-      if (clk_reset_cycles >= RESET_ENTRY_CYCLES && bus.s_axis_tready)
-        bench.fail("s_axis_tready high while rst_n is low");
-      if (clk_reset_cycles >= RESET_ENTRY_CYCLES && bus.m_axis_tvalid)
-        bench.fail("m_axis_tvalid high while rst_n is low");
-    end else begin
-      clk_reset_cycles <= 0;
-    end
-
-    if (bench.release_armed && bus.s_axis_tready && bench.first_ready_cycle < 0)
-      bench.first_ready_cycle = bus.cycle;
-    if (bench.release_armed && bus.s_axis_tready && bus.s_axis_tvalid && bench.first_accept_cycle < 0)
-      bench.first_accept_cycle = bus.cycle;
-  end
-
-  always @(posedge bus.ring_clk) begin
-    if (!bus.ring_rst_n) begin
-      ring_reset_cycles <= ring_reset_cycles + 1;
-      if (ring_reset_cycles >= RING_RESET_ENTRY && bus.ring_cmd_ready)
-        bench.fail("ring_cmd_ready high while ring_rst_n is low");
-      if (ring_reset_cycles >= RING_RESET_ENTRY && bus.ring_rsp_valid)
-        bench.fail("ring_rsp_valid high while ring_rst_n is low");
-    end else begin
-      ring_reset_cycles <= 0;
-    end
   end
 
   // ==========================================================================
@@ -1925,6 +2203,7 @@ module cluster_tb;
       ring_rx_bytes.delete();
       bench.ring_outstanding = 1'b0;
     end else if (bus.ring_rsp_valid) begin
+      bench.ring_rx_count++;
       ring_rx_bytes.push_back(bus.ring_rsp_data);
       if (ring_rx_bytes.size() == 7) begin
         frame_t frame;
