@@ -283,6 +283,12 @@ check-flat-timing-bad: build/cluster/6_final.v build/cluster/6_final.spef $(CLUS
 	! $(CLUSTER_FLAT_SS) FLAT_SDC="constraints/cluster_func.sdc tests/cases/flat_timing_slew_limit.sdc" \
 	  $(CLUSTER_STA) scripts/flat_timing.tcl > build/cluster/flat_timing_bad_slew.log 2>&1
 	grep -q '^flat_timing: FAIL slew$$' build/cluster/flat_timing_bad_slew.log
+	! $(CLUSTER_FLAT_SS) FLAT_SDC="constraints/cluster_func.sdc tests/cases/flat_timing_reset_bound.sdc" \
+	  $(CLUSTER_STA) scripts/flat_timing.tcl > build/cluster/flat_timing_bad_reset.log 2>&1
+	grep -q '^flat_timing: FAIL reset$$' build/cluster/flat_timing_bad_reset.log
+	! $(CLUSTER_FLAT_SS) FLAT_SDC="constraints/cluster_func.sdc tests/cases/flat_timing_reset_cut.sdc" \
+	  $(CLUSTER_STA) scripts/flat_timing.tcl > build/cluster/flat_timing_bad_reset_cut.log 2>&1
+	grep -q '^flat_timing: FAIL reset path to s_axis_tready, m_axis_tvalid not found$$' build/cluster/flat_timing_bad_reset_cut.log
 
 check-cluster-skew-bad: build/cluster/6_final.v build/cluster/6_final.spef $(CLUSTER_TILE_NETLIST)
 	! $(CLUSTER_FLAT_SS) FLAT_SDC="constraints/cluster_func.sdc tests/cases/flat_skew_late_branch.sdc" \

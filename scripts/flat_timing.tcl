@@ -64,7 +64,42 @@ if {$slew_count > 0 && $slew_count <= 100} {
   puts "flat_timing: too many to list"
 }
 
+# ============================================================================
+# Reset pins through the synchronizers' clears
+# ============================================================================
+
+# The timer leaves preset and clear arcs out unless told, so the constraints' bound on each reset
+# pin stops at its synchronizer's clear pins. Through the clear, the pin also resets the root and
+# the handshake port registers, and that bound is held here with the arcs on.
+set sta_preset_clear_arcs_enabled 1
+set reset_ports     {s_axis_tready m_axis_tvalid ring_cmd_ready ring_rsp_valid}
+set reset_found     {}
+set reset_wns       1e30
+set reset_endpoints 0
+foreach path [find_timing_paths -from [get_ports {rst_n ring_rst_n}] -path_delay max \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [$path pin]]
+  set slack    [sta::time_sta_ui [$path slack]]
+  incr reset_endpoints
+  if {$slack < $reset_wns} { set reset_wns $slack }
+  foreach port $reset_ports {
+    if {[string match "*/$port*/D" $endpoint]} { lappend reset_found $port }
+  }
+  puts [format "flat_timing: reset %-60s %8.1f ps" $endpoint $slack]
+}
+set reset_missing [lmap port $reset_ports { expr {$port in $reset_found ? [continue] : $port} }]
+puts [format "flat_timing: %-5s reset pins to %d endpoints through the clears, wns %.1f ps" \
+  $::env(FLAT_CORNER) $reset_endpoints $reset_wns]
+
 set failures 0
+if {[llength $reset_missing] > 0} {
+  puts "flat_timing: FAIL reset path to [join $reset_missing {, }] not found"
+  incr failures
+}
+if {$reset_wns < 0} {
+  puts "flat_timing: FAIL reset"
+  incr failures
+}
 if {[llength $unannotated] > 0} {
   puts "flat_timing: FAIL [llength $unannotated] drivers without parasitics"
   incr failures

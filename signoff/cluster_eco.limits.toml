@@ -24,4 +24,4 @@ load_ff = 5.0
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 360                          # 2% of the top's 18,018 routed cells (run 38), tiles, taps and fill aside
+max = 360                          # 2% of the base top's 18,025 routed cells (run 51), rounded down; tiles, taps and fill aside
