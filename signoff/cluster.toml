@@ -95,19 +95,19 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
-# The reset inputs are asynchronous and enter two-flop synchronizers. The ring
+# The reset inputs are asynchronous and clear both flops of their reset synchronizers. The ring
 # master's node is the tile's ring node, with the same two-phase handshake.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_reset.u_sync_rst_n.stage1"]
-reason = "asynchronous reset input into a two-flop synchronizer on clk"
+to     = ["u_reset.u_sync_rst_n.stage1", "u_reset.u_sync_rst_n.q"]
+reason = "asynchronous reset input clearing both flops of a reset synchronizer on clk"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_reset.u_sync_ring_rst_n.stage1"]
-reason = "asynchronous reset input into a two-flop synchronizer on ring_clk"
+to     = ["u_reset.u_sync_ring_rst_n.stage1", "u_reset.u_sync_ring_rst_n.q"]
+reason = "asynchronous reset input clearing both flops of a reset synchronizer on ring_clk"
 
 [[crossing]]
 scheme = "synchroniser"
