@@ -157,6 +157,22 @@ proc pin_paths {} {
   return $paths
 }
 
+# Buffers in series from an input pin toward its register, each the only load of its net
+proc port_chain {block port} {
+  set chain {}
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set iterms [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $iterms] != 1} break
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match BUFx* [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set output [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    set net [[lindex $output 0] getNet]
+  }
+  return $chain
+}
+
 proc port_buffer {block port} {
   set net [[$block findBTerm $port] getNet]
   set iterms [$net getITerms]
@@ -167,6 +183,8 @@ proc port_buffer {block port} {
 }
 
 set resized {}
+set sped    {}
+set chained {}
 set report [open $output/2_pin_paths.rpt w]
 puts $report [format "%-6s %-12s %-20s %10s" round path port slack_ps]
 for {set round 0} {1} {incr round} {
@@ -180,6 +198,28 @@ for {set round 0} {1} {incr round} {
   flush $report
   if {[llength $short] == 0} break
   foreach port $short {
+    # A pin that drives a chain of hold buffers loses most of its time in the chain, which a
+    # stronger first buffer does not win back (run 51: s_axis_tdata[15], ten buffers, -65.6 ps
+    # against -54.3 ps with the first at BUFx12f). Each buffer of the chain moves one threshold
+    # step faster in place instead, and the fast corner's hold is checked below.
+    set chain [port_chain $block $port]
+    set faster {}
+    foreach inst $chain {
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L)$} $name -> drive flavour]} continue
+      lappend faster [list $inst ${drive}_ASAP7_75t_[dict get {R L L SL} $flavour]]
+    }
+    if {[llength $chain] > 1 && [llength $faster]} {
+      foreach entry $faster {
+        lassign $entry inst next
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        if {$inst ni $resized} { lappend resized $inst }
+        if {$inst ni $sped} { lappend sped $inst }
+      }
+      lappend chained $port
+      puts $report "[llength $faster] buffers of the chain at $port one threshold step faster"
+      continue
+    }
     set inst [port_buffer $block $port]
     if {$inst eq ""} { error "eco: $port misses the margin and has no buffer of its own to size" }
     regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour
@@ -191,6 +231,16 @@ for {set round 0} {1} {incr round} {
     puts $report "resized [$inst getName] to [$master getName] for $port"
   }
   flush $report
+}
+
+# Faster chains give back hold time, which must stay above the margin at the fast corner.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10.0}]
+foreach port [lsort -unique $chained] {
+  set path [find_timing_paths -from [get_ports $port] -path_delay min -corner fast]
+  if {$path eq ""} { error "eco: no hold path from $port" }
+  set slack [get_property $path slack]
+  puts $report [format "hold   %-12s %-20s %10.1f" fast $port $slack]
+  if {$slack < $hold_margin} { error "eco: $port holds only [format %.1f $slack] ps at the fast corner" }
 }
 close $report
 puts [exec cat $output/2_pin_paths.rpt]

@@ -22,7 +22,9 @@ eco-gds: build/eco/6_final.gds
 
 # The egress pins move to the north third of the east edge and their nets lose their wires; the
 # pin paths are timed at the ECO budgets, and a path under ECO_PIN_MARGIN (ps) gets a stronger
-# buffer at its pin. Each step writes its database.
+# buffer at its pin, or, where the pin drives a chain of hold buffers, a faster threshold for
+# each buffer of the chain, with the fast corner's hold kept above ECO_HOLD_MARGIN. Each step
+# writes its database.
 build/eco/1_pins.odb build/eco/2_edit.odb build/eco/2_open_nets.txt &: $(call src,$(ECO_BASE) eco/cluster_eco_edit.tcl \
                           flow/scripts/libraries.tcl $(ECO_SDC) $(CLUSTER_TILE_VIEWS)/tile_slow.lib $(CLUSTER_TILE_VIEWS)/tile_fast.lib)
 	@mkdir -p build/eco

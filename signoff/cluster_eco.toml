@@ -22,8 +22,8 @@ gds   = "$eco/6_final.gds"
 # ----------------------------------------------------------------------------
 [frozen]
 start  = "build/cluster/6_final.odb"
-keep   = ["netlist", "logic", "clock_tree", "placement", "outline", "ports"]
-reason = "the ECO revision moves the egress pins and reroutes their nets on the base's routed database"
+keep   = ["logic", "clock_tree", "placement", "outline", "ports"]
+reason = "the ECO revision moves the egress pins and reroutes their nets on the base's routed database; ingress hold chains short of the ECO budget take faster thresholds in place, so cells keep their places but not their masters"
 
 # ----------------------------------------------------------------------------
 # Macros
