@@ -110,18 +110,20 @@ proc wire_key {net} {
   }
   return $key
 }
-# Nets that the ECO routed (CHECK_ROUTED, a name a line) may differ.
+# Nets that the ECO routed (CHECK_ROUTED, a name a line) may differ. The route's list gives
+# names without the database's escapes (u_ingress/in_data[1] for u_ingress/in_data\[1\]), so
+# names are compared without them.
 set routed {}
 set file [open $::env(CHECK_ROUTED)]
 foreach line [split [read $file] \n] {
-  if {[string trim $line] ne ""} { dict set routed [string trim $line] 1 }
+  if {[string trim $line] ne ""} { dict set routed [string map {\\ ""} [string trim $line]] 1 }
 }
 close $file
 set rewired {}
 foreach net [$base_block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $routed $name]} continue
+  if {[dict exists $routed [string map {\\ ""} $name]]} continue
   set other [$block findNet $name]
   if {$other eq "NULL" || [wire_key $other] ne [wire_key $net]} { lappend rewired $name }
 }
