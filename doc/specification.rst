@@ -920,8 +920,11 @@ cycles of back-to-back 64-beat packets and gives the activity for power.
 
 Each reset is tested alone at both levels, in the middle of traffic, and with
 an access offered in the first cycle after the reset ends. A ``rst_n`` pulse
-of one cycle at the tile is among them. Each counterexample of the models
-becomes a bench case.
+of one cycle at the tile is among them. At the cluster, the pulses after which
+an ingress beat and a ring request are offered, and the one that cuts a ring
+response, last three cycles, the shortest that the interface allows, and the
+testbench holds the four handshake ports to section 2.5 on every reset. Each
+counterexample of the models becomes a bench case.
 
 Mutants that survive the benches get a better test. The cluster testbench's
 ``vertical`` run sends streams up and down the columns into the V receive

@@ -50,3 +50,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 49b,2026-12-23,cluster,route,,,,,,,,probe: cluster of 67a9e55 on probe 49a's tile in a scratch folder; fix stage and ECO revision routed clean; signoff run --only routing;slack;electrical;clocks passed those four; its DRC was stopped
 50,2026-12-23,cluster,signoff,54.6,0.0,6.3,,0,17939,2725.4,make -o signoff-tile -k -j3 signoff on db0164b in run 49's build folder from the swap stage: clock balance to 83.3 ps with port registers within 45 ps; fix stage pads main-clock scan inputs into tiles to 40 ps (38 cells); cluster SIGNOFF PASS (30 checks); port skew 39.1 ps; flat skew 83.1/84.2 ps SS; flat hold +2.5 ps FF; all project scripts pass
 50,2026-12-23,cluster_eco,signoff,54.0,0.0,6.3,,0,17939,2725.4,same run: ECO revision on run 50's cluster: 67 pins moved; 0 cells added or moved; SIGNOFF PASS (31 checks); eco-checks pass (flat timing both modes at the ECO budgets; skew; pins)
+51,2026-12-24,tile,signoff,1.3,0.0,4.2,,0,37400,4975.9,make -k -j3 signoff from an empty build folder on a new machine (05a797b; restarted on 2a23ef7 once the views were written); tile rebuilt with run 49's inputs; detailed route 37 min; SIGNOFF PASS (28 checks; record written)
+51,2026-12-24,cluster,signoff,55.2,0.0,12.1,0,0,18025,2738.0,same run: reset synchronizers cleared by their pins and port registers reset by their output (05a797b); balance 84.6 ps clk at SS; first sign-off failed crossings only (pins at the second synchronizer flop unlisted); entries fixed (a7f95ee); SIGNOFF PASS (29 checks); flat setup +4.4 ps SS; hold +4.9 ps FF; reset pins through the clears +364.3 ps
+51,2026-12-24,cluster_eco,signoff,55.2,0.0,12.1,,0,18025,2738.0,same run: first edit stopped on s_axis_tdata[15] (ten hold buffers; -3.5 ps at 647 ps); edit now swaps chain buffers to faster thresholds (e7379e4): 149 swapped on 14 pins; 0 added or moved of 360; SIGNOFF PASS (30 checks); ingress +76.2 ps at the ECO budget
