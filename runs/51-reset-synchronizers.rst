@@ -33,6 +33,11 @@ Run 51: reset synchronizers cleared by their pins, from an empty build
   parasitics, and ``make -k -j2 eco-checks`` after the ECO revision's
   sign-off (section 7). ``make views views-budgets`` from 02:42.
 
+Every database was built in this folder, which was empty at the start, so
+the open item of runs 50 and earlier (no run from an empty folder on the
+current scripts) is closed and its row leaves ``signoff/pending``, which is
+then empty and removed.
+
 2 The change
 ============
 

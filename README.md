@@ -180,7 +180,7 @@ as a goal since the freeze.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Synthesis settings and the Tcl stages of the physical flow |
 | `scripts/` | The project's own checks and helpers |
-| `signoff/` | Sign-off configurations, the specification's limits and the list of open items |
+| `signoff/` | Sign-off configurations and the specification's limits |
 | `doc/` | Specification, interface, integration notes for the chip, design review |
 | `eco/` | The ECO revision: its script, constraints and checks |
 | `runs/` | Table of runs and a record of each run that decided something |
