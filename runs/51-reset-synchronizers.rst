@@ -285,9 +285,10 @@ above (tile from 03:05 at -j 4; cluster and ECO revision from 03:13 at -j 4
 each, with their own ``--out`` under ``build/release``)::
 
   SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The cluster's and the ECO revision's release runs had not finished when this
-record was written.
+Release 1.0 is stated on these databases.
 
 10 What failed or went unchecked
 ================================

@@ -90,8 +90,8 @@ database, each built from an empty build folder and signed off in run 51,
 with every project script passing on both revisions (flat timing in both
 modes at SS and FF with the reset pins' paths, flat skew, channels, SLVT
 share, scan shift, reset, pin check); `signoff run --release` with SIGNOFF
-PASS on the tile of run 51 (the cluster's and the ECO revision's release
-runs had not finished when this was written); the hand-off views of
+PASS on all three configurations (tile, cluster, cluster_eco) on the
+databases of run 51, which are release 1.0; the hand-off views of
 every level and both revisions (`make views`, built on run 51, with the
 stream ports' arcs within each revision's budgets).
 
